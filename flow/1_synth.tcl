@@ -30,8 +30,8 @@ foreach cell $dont_use_cells { lappend dont_use_args -dont_use $cell }
 dfflibmap -liberty $cell_lib {*}$dont_use_args
 opt
 setundef -zero
-# The area script with buffering and sizing gave faster logic on this kit
-# than the default delay script. Its buffers are removed again at the floorplan.
+# ABC maps with its area script plus buffering and sizing against the clock
+# period. Its buffers are removed again at the floorplan.
 abc -liberty $cell_lib -D $clock_period_ps {*}$dont_use_args \
   -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 splitnets

@@ -107,10 +107,53 @@ proc load_stage {db} {
   set_layer_parasitics
 }
 
+# A generated clock's latency mixes the corners of a session, so the line
+# transmit outputs read about 3 ns short with both corners loaded. Repair
+# leaves them alone, and make ports judges them at one corner at a time.
+proc exclude_forwarded_outputs {} {
+  set_false_path -to [get_ports {ltx_data[*] ltx_sof}]
+}
+
+# Setup repair can string long chains of single-load buffers (rebuffer*)
+# on a path and then fail on it: one such chain of 35 buf_1 cells held the
+# worst core_clk path of the first clock tree run. Chains of four or more
+# are taken out again.
+proc remove_buffer_chains {} {
+  set next {}
+  set previous {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+      set loads {}
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load getIoType] eq "INPUT"} { lappend loads [$load getInst] }
+      }
+      if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+        dict set next [$inst getName] [[lindex $loads 0] getName]
+        dict set previous [[lindex $loads 0] getName] [$inst getName]
+      }
+    }
+  }
+  set names {}
+  dict for {name successor} $next {
+    if {[dict exists $previous $name]} continue
+    set chain [list $name]
+    while {[dict exists $next [lindex $chain end]]} { lappend chain [dict get $next [lindex $chain end]] }
+    if {[llength $chain] >= 4} { lappend names {*}$chain }
+  }
+  puts "buffer chains: removing [llength $names] rebuffer cells"
+  if {[llength $names]} { remove_buffers {*}$names }
+}
+
 proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb
 }
+
+proc um {dbu} { expr {double($dbu) / [[ord::get_db_block] getDefUnits]} }
+proc dbu {um} { expr {round($um * [[ord::get_db_block] getDefUnits])} }
+proc snap {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 
 proc is_pad {master} { string match PAD* [$master getType] }
 
@@ -183,8 +226,9 @@ proc keepout_box {} {
   return $values
 }
 
-# Every supply pin of every instance is on a net of its kind, and every
-# shape and pin of the core supplies reaches the grid.
+# Every supply pin of every instance is on a net of its kind, every shape
+# and pin of the core supplies reaches the grid, and the grid reaches every
+# core supply pad.
 proc check_supplies {} {
   set faults {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -207,6 +251,22 @@ proc check_supplies {} {
       error "the $net grid does not reach every shape and pin: $connected"
     }
   }
+  foreach {master net_name} {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS} {
+    set net [[ord::get_db_block] findNet $net_name]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne $master} continue
+      set pad [box_of [$inst getBBox]]
+      set joined 0
+      foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+          if {[overlap [box_of $wire] $pad]} { set joined 1; break }
+        }
+        if {$joined} break
+      }
+      if {!$joined} { lappend faults "no $net_name strap reaches pad [$inst getName]" }
+    }
+  }
+  if {[llength $faults]} { error "supply pads off the grid:\n  [join $faults "\n  "]" }
 }
 
 # Area and timing figures of a stage, to its report folder

@@ -9,7 +9,6 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set units [$block getDefUnits]
-proc dbu {um} { expr {round($um * $::units)} }
 
 # Tile capacity in guide cells
 set gcell [dbu 7.2]

@@ -39,6 +39,11 @@ Flow checks
        edge, where its VSS rail had been cut
      - ``check_supplies``
      - fails
+   * - A supply pad off the grid
+     - none needed: the grid of the first four runs had no strap to any VDD
+       pad
+     - ``check_supplies``
+     - fails
 
 The tool's lines::
 
@@ -55,6 +60,23 @@ Metal1 obstruction of the keep-out had taken that row's upper rail east of
 the keep-out's west edge. ``check_supplies`` now runs ``check_power_grid``
 on VDD and VSS after every stage that adds cells, and the floorplan cuts
 that row where it meets the keep-out.
+
+``check_power_grid`` passed on a grid that reached no VDD pad at all, so
+``check_supplies`` also asks for a strap of each core supply net on each of
+its pads. On the grid of the earlier runs it failed::
+
+    supply pads off the grid:
+      no VDD strap reaches pad pad_vdd_east
+      no VDD strap reaches pad pad_vdd_north
+      no VDD strap reaches pad pad_vdd_south
+      no VDD strap reaches pad pad_vdd_west
+
+pdngen had joined the ring to the supply bus of every other pad, and the
+VSS ring to the VSS pads, but not the VDD ring to the VDD pads, whose
+TopMetal2 obstruction covers the place it uses. ``flow/lodestar/grid.tcl``
+now draws those four joints itself, with the VDD ring outside the VSS ring
+so that no joint crosses the other net. A search of every VDD and VSS shape
+outside the core found no overlap between the two nets.
 
 The first version of the strict object finders failed only when a whole
 ``get_ports`` call matched nothing, so the misspelled port passed, because

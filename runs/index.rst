@@ -88,21 +88,21 @@ corners. Ideal clocks before the clock tree, propagated after it.
      - not run
      - 1,565,974
 
-   * - ``final_placement``, placement
+   * - ``final_placement``, earlier RTL, placement
      - placement
      - 0.163 / 0
      - not repaired
      - not run
      - not run
      - 1,274,638
-   * - ``final_placement``, clock tree
+   * - ``final_placement``, earlier RTL, clock tree
      - clock tree
      - 0.044 / 0
      - 0.032
      - not run
      - not run
      - 1,429,887
-   * - ``final_placement``, global route
+   * - ``final_placement``, earlier RTL, global route
      - global route
      - -0.755 / -94.6
      - -0.103
@@ -126,6 +126,31 @@ corners. Ideal clocks before the clock tree, propagated after it.
      - not run
      - 1,274,859
 
+   * - ``final_placement``, placement
+     - placement
+     - 0.125 / 0
+     - not repaired
+     - not run
+     - not run
+     - 1,274,859
+   * - ``final_placement``, clock tree
+     - clock tree
+     - -0.903 / -1.84
+     - 0.033
+     - not run
+     - not run
+     - 1,432,772
+   * - ``final_placement``, global route
+     - global route
+     - -1.154 / -13.9
+     - -0.470
+     - 0 (5 extra iterations)
+     - not run
+     - 1,432,772
+
 ``flow_checks.rst`` records the flow's own checks on bad inputs, and
-``channel_count.rst`` the choice of 48 channels. Every run above the last
-row was made at 63 channels.
+``channel_count.rst`` the choice of 48 channels. The first, second and
+third placements were made at 63 channels, the later rows at 48. Every
+grid before the last ``final_placement`` rows had no strap to the four VDD
+pads (``flow_checks.rst``), which the timing at these stages does not
+depend on.

@@ -1,9 +1,6 @@
 # Floorplan of the chip: core, pad ring, SRAM rows and keep-out
 
 set block [ord::get_db_block]
-proc um {dbu} { expr {double($dbu) / [[ord::get_db_block] getDefUnits]} }
-proc dbu {um} { expr {round($um * [[ord::get_db_block] getDefUnits])} }
-proc snap {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 
 # Core size
 set cell_area 0.0

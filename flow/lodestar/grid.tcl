@@ -5,7 +5,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core ring and straps
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core_grid -layers {TopMetal2 TopMetal1} -widths 10.0 -spacings 4.0 \
-  -core_offsets 6.0 -connect_to_pads
+  -core_offsets 6.0 -starts_with GROUND -connect_to_pads -connect_to_pad_layers TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 60.0 \
   -offset 20.0 -extend_to_core_ring
@@ -24,3 +24,104 @@ add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
+
+# Joints to the VDD pads
+# pdngen joins the ring to every pad's supply bus except the VDD pads
+# themselves, whose TopMetal2 obstruction covers the spot it would use. A
+# TopMetal2 strap from the outer (VDD) ring lands on the pad's own TopMetal2
+# vdd pin instead, beside the VSS strap that pdngen brought to the same pad.
+# On the north and south sides the ring is TopMetal2 already, on the east
+# and west sides an array of TopVia2 joins it.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set top_metal1 [$tech findLayer TopMetal1]
+set top_metal2 [$tech findLayer TopMetal2]
+lassign [box_of [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+set joint_width [dbu 10.0]
+set joint_clearance [dbu 3.0]
+set pin_margin [dbu 7.5]
+set ring_inner [dbu 20.0]
+set ring_middle [dbu 25.0]
+set pin_reach [dbu 30.0]
+
+proc joint_via {name rows columns} {
+  global block tech top_metal1 top_metal2
+  set via [odb::dbVia_create $block $name]
+  set params [odb::dbViaParams]
+  $params setBottomLayer $top_metal1
+  $params setCutLayer [$tech findLayer TopVia2]
+  $params setTopLayer $top_metal2
+  $params setXCutSize [dbu 0.9]
+  $params setYCutSize [dbu 0.9]
+  $params setXCutSpacing [dbu 1.06]
+  $params setYCutSpacing [dbu 1.06]
+  $params setXBottomEnclosure [dbu 0.5]
+  $params setYBottomEnclosure [dbu 0.5]
+  $params setXTopEnclosure [dbu 0.55]
+  $params setYTopEnclosure [dbu 0.55]
+  $params setNumCutRows $rows
+  $params setNumCutCols $columns
+  $via setViaGenerateRule [$tech findViaGenerateRule viagen67]
+  $via setViaParams $params
+  return $via
+}
+set side_via [joint_via vdd_pad_joint 5 5]
+
+# The joint's place along the pad: the widest stretch of the pad's pin that
+# no VSS shape on TopMetal2 crosses between the ring and the pad.
+proc joint_span {corridor along} {
+  global block joint_width joint_clearance pin_margin top_metal2
+  lassign $corridor x0 y0 x1 y1
+  set low [expr {$along eq "x" ? $x0 : $y0}]
+  set high [expr {$along eq "x" ? $x1 : $y1}]
+  set taken {}
+  foreach swire [[$block findNet VSS] getSWires] {
+    foreach wire [$swire getWires] {
+      set layer [expr {[$wire isVia] ? [[$wire getBlockVia] getTopLayer] : [$wire getTechLayer]}]
+      if {$layer ne $top_metal2 || ![overlap [box_of $wire] $corridor]} continue
+      lassign [box_of $wire] wx0 wy0 wx1 wy1
+      lappend taken [expr {$along eq "x" ? $wx0 : $wy0}] [expr {$along eq "x" ? $wx1 : $wy1}]
+    }
+  }
+  set best {}
+  set start [expr {$low + $pin_margin}]
+  foreach {taken_low taken_high} [concat [lsort -integer -stride 2 $taken] \
+      [list [expr {$high - $pin_margin}] $high]] {
+    set free_high [expr {$taken_low - $joint_clearance}]
+    if {$free_high - $start >= $joint_width &&
+        ($best eq "" || $free_high - $start > [lindex $best 1] - [lindex $best 0])} {
+      set best [list $start $free_high]
+    }
+    set start [expr {max($start, $taken_high + $joint_clearance)}]
+  }
+  if {$best eq ""} { error "no room for a VDD joint between the ring and the pad at $corridor" }
+  set middle [expr {([lindex $best 0] + [lindex $best 1]) / 2}]
+  return [list [expr {$middle - $joint_width / 2}] [expr {$middle + $joint_width / 2}]]
+}
+
+set joints [odb::dbSWire_create [$block findNet VDD] ROUTED]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_IOPadVdd"} continue
+  lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+  if {$y0 >= $core_y1} {
+    set reach [list [expr {$core_y1 + $ring_inner}] [expr {$y0 + $pin_reach}]]
+    lassign [joint_span [list $x0 [lindex $reach 0] $x1 [lindex $reach 1]] x] low high
+    odb::dbSBox_create $joints $top_metal2 $low [lindex $reach 0] $high [lindex $reach 1] STRIPE
+  } elseif {$y1 <= $core_y0} {
+    set reach [list [expr {$y1 - $pin_reach}] [expr {$core_y0 - $ring_inner}]]
+    lassign [joint_span [list $x0 [lindex $reach 0] $x1 [lindex $reach 1]] x] low high
+    odb::dbSBox_create $joints $top_metal2 $low [lindex $reach 0] $high [lindex $reach 1] STRIPE
+  } elseif {$x0 >= $core_x1} {
+    set reach [list [expr {$core_x1 + $ring_inner}] [expr {$x0 + $pin_reach}]]
+    lassign [joint_span [list [lindex $reach 0] $y0 [lindex $reach 1] $y1] y] low high
+    odb::dbSBox_create $joints $top_metal2 [lindex $reach 0] $low [lindex $reach 1] $high STRIPE
+    odb::dbSBox_create $joints $side_via [expr {$core_x1 + $ring_middle}] \
+      [expr {($low + $high) / 2}] STRIPE
+  } else {
+    set reach [list [expr {$x1 - $pin_reach}] [expr {$core_x0 - $ring_inner}]]
+    lassign [joint_span [list [lindex $reach 0] $y0 [lindex $reach 1] $y1] y] low high
+    odb::dbSBox_create $joints $top_metal2 [lindex $reach 0] $low [lindex $reach 1] $high STRIPE
+    odb::dbSBox_create $joints $side_via [expr {$core_x0 - $ring_middle}] \
+      [expr {($low + $high) / 2}] STRIPE
+  }
+}
