@@ -19,7 +19,8 @@ SETUP := flow/common.tcl flow/lodestar/setup.tcl
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 MODES := func shift capture mbist
 
-.PHONY: synth constraints floorplan grid place cts global_route check-floorplan image \
+.PHONY: synth constraints floorplan grid place cts test_hold global_route route_prep route \
+  check-floorplan image \
   congestion ports clean-flow FORCE
 synth: $(BUILD)/1_synth.v
 constraints: $(foreach mode,$(MODES),$(BUILD)/constraints_$(mode).checked)
@@ -27,7 +28,10 @@ floorplan: $(BUILD)/2_1_floorplan.odb
 grid: $(BUILD)/2_2_grid.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
+test_hold: $(BUILD)/4_2_test_hold.odb
 global_route: $(BUILD)/5_1_global_route.odb
+route_prep: $(BUILD)/5_2_route_prep.odb
+route: $(BUILD)/5_3_route.odb
 
 $(LOGS):
 	mkdir -p $@
@@ -49,11 +53,18 @@ $(eval $(call stamp,2_1_floorplan,flow/2_1_floorplan.tcl $(SETUP) flow/lodestar/
   $(foreach mode,$(MODES),$(BUILD)/constraints_$(mode).checked)))
 $(eval $(call stamp,2_2_grid,flow/2_2_grid.tcl $(SETUP) flow/lodestar/grid.tcl \
   $(BUILD)/2_1_floorplan.odb))
-$(eval $(call stamp,3_place,flow/3_place.tcl $(SETUP) $(CONSTRAINTS) $(BUILD)/2_2_grid.odb))
+$(eval $(call stamp,3_place,flow/3_place.tcl $(SETUP) flow/lodestar/scan.tcl $(CONSTRAINTS) \
+  $(BUILD)/2_2_grid.odb))
 $(eval $(call stamp,4_cts,flow/4_cts.tcl $(SETUP) flow/lodestar/clock.tcl $(CONSTRAINTS) \
   $(BUILD)/3_place.odb))
-$(eval $(call stamp,5_1_global_route,flow/5_1_global_route.tcl $(SETUP) $(CONSTRAINTS) \
+$(eval $(call stamp,4_2_test_hold,flow/4_2_test_hold.tcl $(SETUP) $(CONSTRAINTS) \
   $(BUILD)/4_cts.odb))
+$(eval $(call stamp,5_1_global_route,flow/5_1_global_route.tcl $(SETUP) $(CONSTRAINTS) \
+  $(BUILD)/4_2_test_hold.odb))
+$(eval $(call stamp,5_2_route_prep,flow/5_2_route_prep.tcl $(SETUP) $(CONSTRAINTS) \
+  $(BUILD)/5_1_global_route.odb))
+$(eval $(call stamp,5_3_route,flow/5_3_route.tcl $(SETUP) $(CONSTRAINTS) \
+  $(BUILD)/5_2_route_prep.odb))
 
 # Stages
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.inputs

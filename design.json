@@ -4,6 +4,7 @@
     "rtl/clock_gate.v",
     "rtl/clock_mux.v",
     "rtl/clock_forward.v",
+    "rtl/scan_out_mux.v",
     "rtl/synchronizer.v",
     "rtl/reset_synchronizer.v",
     "rtl/async_fifo.v",

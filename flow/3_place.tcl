@@ -9,13 +9,14 @@ dict for {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Before the tree the forwarded clock has no latency, so the ltx outputs
-# read about 4 ns short of what they will be. They are left out of the
-# placement repair here and timed from the clock tree stage on.
-set_false_path -to [get_ports {ltx_data[*] ltx_sof}]
+exclude_forwarded_outputs
 
 # Global placement
 global_placement -density $place_density -timing_driven -skip_io
+
+# Scan chains, stitched in the order of the placed flops
+source flow/lodestar/scan.tcl
+stitch_scan_chains $build_dir/scan_chains.txt
 
 # Electrical repair
 # A slew limit well under the Liberty's 2.5 ns keeps repair from driving
@@ -35,6 +36,7 @@ check_placement -verbose
 # that global route finds
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.3 -skip_pin_swap
+remove_buffer_chains
 detailed_placement
 check_placement -verbose
 

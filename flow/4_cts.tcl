@@ -15,11 +15,13 @@ detailed_placement
 # read again once it exists.
 set ::clock_tree_built 1
 read_constraints $flow_mode
+exclude_forwarded_outputs
 estimate_parasitics -placement
 
 # Repair against the propagated clocks, setup first
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 0.03
+remove_buffer_chains
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

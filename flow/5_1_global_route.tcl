@@ -1,18 +1,34 @@
-# Global route stage, for judging congestion and timing
+# Global route stage, with repair against the routed wire lengths
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_stage $build_dir/4_cts.odb
+load_stage $build_dir/4_2_test_hold.odb
+exclude_forwarded_outputs
+set_dont_use $dont_use_cells
 set_routing_layers -signal [join $router_layers -] -clock [join $router_layers -]
 dict for {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Congestion is reported rather than fatal here, so that a crowded
-# placement can still be looked at.
-global_route -congestion_iterations 50 -allow_congestion -verbose \
+global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $report_dir/5_1_congestion.rpt
+estimate_parasitics -global_routing
+report_figures 5_1_global_route_before
+
+# Repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+remove_buffer_chains
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+
+global_connect
+check_supplies
 
 estimate_parasitics -global_routing
 report_figures 5_1_global_route
+report_sram_paths 5_1_global_route
 save_stage 5_1_global_route

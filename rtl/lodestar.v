@@ -64,7 +64,17 @@ module lodestar (
     sg13g2_IOPadOut16mA pad_tout_valid (.c2p(tout_valid_core), .pad(tout_valid));
 
     // Scan outputs share the tout_data pads
-    assign tout_data_pad = test_mode_core ? scan_out : tout_data_core;
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin : scan_out_select
+            scan_out_mux scan_out_mux (
+                .functional (tout_data_core[bit_index]),
+                .scan       (scan_out[bit_index]),
+                .test_mode  (test_mode_core),
+                .pad        (tout_data_pad[bit_index])
+            );
+        end
+    endgenerate
 
     sg13g2_IOPadOut16mA pad_tout_data_0 (.c2p(tout_data_pad[0]), .pad(tout_data[0]));
     sg13g2_IOPadOut16mA pad_tout_data_1 (.c2p(tout_data_pad[1]), .pad(tout_data[1]));

@@ -188,6 +188,96 @@ if {[dict size $row_bottoms] == 8} {
   }
 }
 
+# Scan chains
+# Each chain is walked backwards from the scan input of its tout_data mux,
+# through buffers that repair may have put in, flop by flop to the
+# tin_data pad.
+set chain_count 8
+set chain_spread 0.05
+proc pad_net {port pin} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} { error "no port $port" }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm $pin] getNet]
+    }
+  }
+  error "no pad on port $port"
+}
+proc source_of {net} {
+  while {1} {
+    if {$net eq "NULL"} { return NULL }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { return $net }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_dllrq_1"} {
+      set net [[$inst findITerm D] getNet]
+      continue
+    }
+    if {![regexp {^sg13g2_(buf|dlygate|dlyb)} $master]} { return $driver }
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} { set input $iterm }
+    }
+    set net [$input getNet]
+  }
+}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] 0 }
+}
+set scan_enable [source_of [pad_net scan_en p2c]]
+dict for {name seen} $scan_flops {
+  set inst [$block findInst $name]
+  if {[source_of [[$inst findITerm SCE] getNet]] ne $scan_enable} {
+    fault "scan enable of $name does not come from the scan_en pad"
+    break
+  }
+}
+set lengths {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set head [source_of [pad_net tin_data\[$index\] p2c]]
+  set mux [[source_of [pad_net tout_data\[$index\] c2p]] getInst]
+  if {[[$mux getMaster] getName] ne "sg13g2_mux2_2"} {
+    fault "tout_data\[$index\] is not driven by a scan output mux"
+    continue
+  }
+  set source [source_of [[$mux findITerm A1] getNet]]
+  set length 0
+  set last [expr {$source eq "NULL" || [$source getIoType] ne "OUTPUT" ? "" : [[$source getInst] getName]}]
+  while {$source ne $head} {
+    if {$source eq "NULL" || [$source getIoType] ne "OUTPUT" || [[$source getMTerm] getName] ne "Q" ||
+        ![dict exists $scan_flops [[$source getInst] getName]]} {
+      fault "chain $index is broken after $length flops"
+      break
+    }
+    set flop [$source getInst]
+    if {[dict get $scan_flops [$flop getName]]} {
+      fault "chain $index passes [$flop getName] twice"
+      break
+    }
+    dict set scan_flops [$flop getName] 1
+    incr length
+    set source [source_of [[$flop findITerm SCD] getNet]]
+  }
+  if {[string match *sync_stage1* $last]} { fault "chain $index ends on the synchronizer stage $last" }
+  lappend lengths $length
+}
+set unchained [llength [lsearch -all -exact [dict values $scan_flops] 0]]
+if {$unchained} { fault "$unchained scan flops are in no chain" }
+if {[llength $lengths] == $chain_count} {
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  if {$longest - $shortest > $chain_spread * $longest} {
+    fault "chain lengths $shortest to $longest differ by more than [expr {round($chain_spread * 100)}]%"
+  }
+}
+
 # Signal wires stay on Metal1 to Metal5.
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -203,6 +293,8 @@ foreach net [$block getNets] {
 
 puts [format "core %.2f x %.2f um, keep-out %.2f um, start utilization %.3f, %d pads, %d macros" \
   $core_width $core_height $keepout_side $utilization $pads $macros]
+puts "scan chains: [join $lengths {, }] flops, [dict size $scan_flops] scan flops"
+
 if {[llength $faults]} {
   puts "floorplan check FAILED:"
   foreach text $faults { puts "  $text" }

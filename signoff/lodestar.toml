@@ -103,3 +103,22 @@ name = ["ltx_data*", "ltx_sof", "ltx_clk", "tout_data*", "tout_sync", "tout_vali
 modes = ["shift", "capture"]
 output_ns = [-1.0, 10.0]
 load_ff = 5000
+
+# Scan is stitched after placement. The tout_data muxes are in the RTL with
+# their scan inputs tied low, so functional mode compares them as they are.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "scan chains are stitched by the flow after global placement"
+
+# The board load of 5 pF lies inside the output pads' delay tables (to
+# 15 pF) but above their Liberty max_capacitance of about 2 pF.
+[[timing.macro_pin]]
+name = ["pad_ltx_*/pad", "pad_tout_*/pad", "pad_tdo/pad"]
+reason = "board load on the output pads, within the range of their delay tables"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "lockup latch of the scan chain in front of the falling-edge TDO register; it is open while the tck tree is low"

@@ -65,7 +65,8 @@ set sdc_files [dict create \
   func constraints/lodestar_func.sdc \
   shift constraints/lodestar_shift.sdc \
   capture constraints/lodestar_capture.sdc \
-  mbist constraints/lodestar_mbist.sdc]
+  mbist constraints/lodestar_mbist.sdc \
+  test constraints/lodestar_test.sdc]
 set flow_mode func
 
 # Floorplan
@@ -90,6 +91,10 @@ set ring_channel 60.0
 # Placement
 set place_density 0.60
 
+# Repair margins
+set hold_margin 0.05
+set test_hold_margin 0.05
+
 # Routing: signals on Metal1 to Metal5, with Metal1 for pin access only.
 # Vertical traffic crosses the SRAM rows only in their gaps, on Metal2 and
 # Metal4, so Metal2 keeps 70% of its tracks. With 35% the router took 25
@@ -97,3 +102,7 @@ set place_density 0.60
 set signal_layers {Metal1 Metal5}
 set router_layers {Metal2 Metal5}
 set layer_adjustment {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+
+# Fillers, without decap cells, whose Metal1 breaks rule M1.b next to
+# some neighbours.
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,20 @@
+# Detailed route stage
+source flow/common.tcl
+
+set ::clock_tree_built 1
+load_stage $build_dir/5_2_route_prep.odb
+exclude_forwarded_outputs
+set_routing_layers -signal [join $router_layers -] -clock [join $router_layers -]
+
+detailed_route -bottom_routing_layer [lindex $router_layers 0] \
+  -top_routing_layer [lindex $router_layers end] \
+  -output_drc $report_dir/5_3_route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $report_dir/5_3_antenna.rpt
+
+global_connect
+check_supplies
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_figures 5_3_route
+save_stage 5_3_route
