@@ -104,7 +104,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # Verification and continuous integration
-.PHONY: model bench signoff-quick signoff-early ci
+.PHONY: model bench xcheck signoff-quick signoff-early ci
 
 model:
 	python3 model/lodestar_model.py
@@ -112,9 +112,12 @@ model:
 bench:
 	tb/run.sh
 
+xcheck:
+	scripts/xcheck.sh
+
 SIGNOFF_CORES ?= 8
 signoff-quick:
-	signoff run signoff/lodestar.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
+	signoff run signoff/lodestar.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES)
 
 signoff-early: $(BUILD)/3_place.odb
 	signoff run signoff/lodestar.toml --early $<

@@ -211,4 +211,7 @@ when that run passes, and the result is kept in its run record.
      - After a flush, ingress reading resumes at the first sweep that samples
        a fill of at least 20 bytes, below the 25 that the slowest client (T1)
        brings in one frame. The filter then raises the fill to 40.
-     - overflow covers the T1 case only; no run yet overflows a VC-12 channel
+     - overflow: VC-12 channel 2 bursts until its store is flushed, then
+       runs at its own rate, reads again at a fill of about 36 and does not
+       overflow again. With the refill level set back to 40 in a copy of the
+       RTL the run fails with fills of about 36 and then about 70.

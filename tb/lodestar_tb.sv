@@ -452,6 +452,7 @@ module lodestar_tb;
   logic [8:0] expected [NCH_MAX][HISTORY];
   logic [1:0] expected_source [NCH_MAX][HISTORY];
   bit expected_anchor [NCH_MAX][HISTORY];
+  bit expected_first [NCH_MAX][HISTORY];
   int expected_count [NCH_MAX];
 
   int egress_state [NCH_MAX];
@@ -468,6 +469,9 @@ module lodestar_tb;
   int egress_errors [NCH_MAX];
   int egress_carried [NCH_MAX];
   bit check_source_marks = 0;
+  // After an egress overflow the deframer writes again only from the next container boundary,
+  // so a channel that has overflowed must pick up at the first data byte of a container
+  bit egress_resume_check [NCH_MAX];
   // Set while the deframer is known to be out of step, when it writes bytes from wrong words
   bit egress_garbage = 0;
 
@@ -544,6 +548,11 @@ module lodestar_tb;
     if (found == 1) begin
       if (egress_state[c] == RESYNC)
         egress_jumps[c]++;
+      if (egress_state[c] == RESYNC && egress_resume_check[c] && !expected_first[c][start % HISTORY]) begin
+        `BENCH_ERROR(("ERROR egress channel %0d: tout resumes at byte %0d, inside a container, after its store overflowed",
+                      c, start))
+        egress_errors[c]++;
+      end
       egress_state[c] = ALIGNED;
       egress_next[c] = start + n;
       egress_carried[c] += n;
@@ -825,7 +834,83 @@ module lodestar_tb;
   int tx_looped = 0;
   bit tx_break = 0;
   real tx_frame_time = 0.0;
+  real tx_sof_time = 0.0;
   event tx_frame_event;
+
+  // Ingress refill after a flush. Once a channel is watched, its first container with Cn 0 is
+  // the flush, and the store is empty at that container's sample. From then on a container may
+  // carry data only when the fill at its sample is at least REFILL_LEVEL, and must carry data
+  // once it is. The fill is counted from the bytes offered between the two samples, which lead
+  // ltx_sof by the transmit FIFO less the channel's place in the sweep. The slack covers a byte
+  // that arrives close to a sample.
+  localparam int REFILL_LEVEL = 20;
+  localparam int REFILL_SLACK = 2;
+  localparam real SAMPLE_LEAD_NS = 800.0;
+  bit refill_watch [NCH_MAX];
+  bit refill_wait [NCH_MAX];
+  bit refill_quiet [NCH_MAX];
+  int refill_resume_frame [NCH_MAX];
+  int refill_flushes [NCH_MAX];
+  int refill_resumes [NCH_MAX];
+  int refill_low_samples [NCH_MAX];
+  real refill_flush_time [NCH_MAX];
+  int refill_fill [NCH_MAX];
+  int refill_guard_until [NCH_MAX];
+  event refill_event;
+
+  function automatic int offered_between(int c, real from_time, real to_time);
+    int count;
+    count = 0;
+    for (int n = offered_count[c] - 1; n >= 0 && n > offered_count[c] - HISTORY; n--) begin
+      if (offered_time[c][n % HISTORY] < from_time)
+        break;
+      if (offered_time[c][n % HISTORY] < to_time)
+        count++;
+    end
+    return count;
+  endfunction
+
+  function automatic void refill_overhead(int c, int cn);
+    real sample_time;
+    sample_time = tx_sof_time - SAMPLE_LEAD_NS + 2.0 * c * core_period;
+    if (refill_watch[c] && cn == 0) begin
+      refill_watch[c] = 0;
+      refill_wait[c] = 1;
+      refill_flush_time[c] = sample_time;
+      refill_flushes[c]++;
+      source_burst[c] = 0;
+      if (refill_quiet[c]) begin
+        source_on[c] = 0;
+        refill_resume_frame[c] = tx_frames + 1;
+      end
+      $display("%0.1f us: channel %0d flushed its ingress store", $realtime / 1000.0, c);
+      ->refill_event;
+    end else if (refill_wait[c]) begin
+      refill_fill[c] = offered_between(c, refill_flush_time[c], sample_time);
+      if (cn > 0 && refill_fill[c] < REFILL_LEVEL - REFILL_SLACK) begin
+        `BENCH_ERROR(("ERROR ingress channel %0d: Cn %0d after its flush, though the store refilled only to about %0d",
+                      c, cn, refill_fill[c]))
+        ingress_errors[c]++;
+      end else if (cn == 0 && refill_fill[c] >= REFILL_LEVEL + REFILL_SLACK) begin
+        `BENCH_ERROR(("ERROR ingress channel %0d: still Cn 0 after its flush, at a fill of about %0d", c,
+                      refill_fill[c]))
+        ingress_errors[c]++;
+      end
+      if (cn == 0 && refill_fill[c] > 0 && refill_fill[c] < REFILL_LEVEL - REFILL_SLACK)
+        refill_low_samples[c]++;
+      if (cn > 0) begin
+        $display("%0.1f us: channel %0d reads again with Cn %0d at a fill of about %0d", $realtime / 1000.0, c, cn,
+                 refill_fill[c]);
+        refill_wait[c] = 0;
+        refill_resumes[c]++;
+        refill_guard_until[c] = tx_frames + 4;
+        ->refill_event;
+      end
+    end else if (cn == 0 && tx_frames < refill_guard_until[c]) begin
+      `BENCH_ERROR(("ERROR ingress channel %0d: Cn 0 again after its refill", c))
+      ingress_errors[c]++;
+    end
+  endfunction
 
   function automatic void rx_expect(int c, logic [7:0] value, logic [1:0] origin);
     bit mark;
@@ -850,12 +935,14 @@ module lodestar_tb;
     expected[c][expected_count[c] % HISTORY] = {mark, value};
     expected_source[c][expected_count[c] % HISTORY] = origin;
     expected_anchor[c][expected_count[c] % HISTORY] = anchor;
+    expected_first[c][expected_count[c] % HISTORY] = (rx_index[c] == 1);
     expected_count[c]++;
   endfunction
 
   function automatic logic [15:0] rx_channel_word(int c, int cword, int w);
     logic [15:0] word;
     logic [31:0] overhead;
+    logic [31:0] lfsr;
 
     // An empty container when no transmit frame is waiting to go back
     word = 16'h0000;
@@ -893,8 +980,15 @@ module lodestar_tb;
           word = overhead[31:16];
         else if (cword == 1)
           word = overhead[15:0];
-        else
-          word = {random_byte(oversize_lfsr), random_byte(oversize_lfsr)};
+        else begin
+          // The generator state goes through a local copy, as the source states do. Passed as
+          // inout directly, the module variable came back as zero in the simulator we use once
+          // every channel took full containers, so they carried only zero bytes.
+          lfsr = oversize_lfsr;
+          word[15:8] = random_byte(lfsr);
+          word[7:0] = random_byte(lfsr);
+          oversize_lfsr = lfsr;
+        end
       end
       default: ;
     endcase
@@ -1282,6 +1376,7 @@ module lodestar_tb;
         tx_fill = (tx_fill + 1) % 3;
       tx_count = 0;
       tx_locked = 1;
+      tx_sof_time = $realtime;
     end
 
     if (tx_locked) begin
@@ -1291,6 +1386,15 @@ module lodestar_tb;
         tx_locked = 0;
       end else begin
         tx_frame[tx_fill][tx_count] = word;
+        if (tx_count < nch)
+          refill_overhead(tx_count, word[15:8]);
+        // A quiet channel comes back 0.4 frames before the sample of the frame after next
+        if (tx_count == FRAME_WORDS * 6 / 10)
+          for (int c = 0; c < nch; c++)
+            if (refill_resume_frame[c] == tx_frames) begin
+              source_on[c] = 1;
+              refill_resume_frame[c] = -1;
+            end
         if (nch != 0 && tx_count < slot_words && tx_count % slots == nch) begin
           cword = tx_count / slots;
           tx_config_word(cword, word, tx_frame[tx_fill][nch]);
@@ -1339,6 +1443,47 @@ module lodestar_tb;
       jtag_step(i == length - 1, data_in[i], data_out[i]);
     jtag_step(1, 0, unused);
     jtag_step(0, 0, unused);
+  endtask
+
+  // From Exit1 through Pause and Exit2 to Shift, or to Update when update is set. TDO must be 0
+  // in all of these states.
+  task automatic jtag_pause(input bit update);
+    bit value;
+    bit seen;
+    seen = 0;
+    jtag_step(0, 0, value);
+    seen |= value;
+    jtag_step(0, 0, value);
+    seen |= value;
+    jtag_step(1, 0, value);
+    seen |= value;
+    jtag_step(update, 0, value);
+    seen |= value;
+    if (seen)
+      `BENCH_ERROR(("ERROR TDO is 1 outside Shift-IR and Shift-DR"))
+  endtask
+
+  // An IR or DR scan from Run-Test/Idle that goes from Capture straight to Exit1, and pauses
+  // before the shift, after bit split - 1 and before the update
+  task automatic jtag_scan_paused(input bit ir, input logic [63:0] data_in, input int length, input int split,
+                                  output logic [63:0] data_out);
+    bit value;
+    data_out = 0;
+    jtag_step(1, 0, value);
+    if (ir)
+      jtag_step(1, 0, value);
+    jtag_step(0, 0, value);
+    jtag_step(1, 0, value);
+    if (value)
+      `BENCH_ERROR(("ERROR TDO is 1 in Capture"))
+    jtag_pause(0);
+    for (int i = 0; i < length; i++) begin
+      jtag_step(i == split - 1 || i == length - 1, data_in[i], data_out[i]);
+      if (i == split - 1)
+        jtag_pause(0);
+    end
+    jtag_pause(1);
+    jtag_step(0, 0, value);
   endtask
 
   // Measured window for full_rate_pct
@@ -2046,26 +2191,41 @@ module lodestar_tb;
     expect_traffic("after the underrun", 1);
   endtask
 
-  // Channel 1 (T1) bursts at the full bus rate while channels 3 and 23 get four full containers
+  // Channel 1 (T1) bursts at the full bus rate, and every channel but 1, 2 and 4 gets four
+  // full containers, which overflow its egress store. Meanwhile VC-12 channel 2 and T1 channel 4
+  // burst until their ingress stores are flushed. Channel 2 then goes back to its own rate,
+  // which must refill it without another overflow. Channel 4 goes quiet and comes back 0.4
+  // frames before a sample, which then finds about 10 bytes, below the refill level.
   task automatic run_overflow();
+    time_limit_us = 4000.0;
     power_up(40.0, -50.0, 20.0);
-    sources_start(0, 3);
-    sources_start(23, 23);
+    sources_start(0, nch - 1);
     source_burst[1] = 1;
-    configure_channels(0, 3, 0);
-    configure_channels(23, 23, 0);
+    configure_channels(0, nch - 1, 0);
     ingress_allow_jump(1, 12);
     egress_allow_jump(1, 14);
     wait_streams("before the full containers", 6);
 
+    for (int c = 2; c <= 4; c += 2) begin
+      ingress_allow_jump(c, 12);
+      egress_allow_jump(c, 14);
+      refill_watch[c] = 1;
+      source_burst[c] = 1;
+    end
+    refill_quiet[4] = 1;
+
     // Four full containers in a row, because the pacer may drain up to one byte a round
     // (49.6 a frame at NCH 48) while they arrive
-    egress_allow_jump(3, 9);
-    egress_allow_jump(23, 9);
+    for (int c = 0; c < nch; c++)
+      if (c != 1 && c != 2 && c != 4) begin
+        egress_allow_jump(c, 9);
+        egress_resume_check[c] = 1;
+      end
     for (int k = 0; k < 4; k++) begin
       @(rx_frame_event);
-      inject_next[3] = INJECT_FULL;
-      inject_next[23] = INJECT_FULL;
+      for (int c = 0; c < nch; c++)
+        if (egress_resume_check[c])
+          inject_next[c] = INJECT_FULL;
     end
 
     // A pause of the line tips the bursting store over if its fill has not yet done it
@@ -2078,8 +2238,9 @@ module lodestar_tb;
     source_burst[1] = 0;
     ingress_allow_jump(1, 3);
     egress_allow_jump(1, 5);
-    check_range(error_count_address(3, COUNT_STORE), 1, 3);
-    check_range(error_count_address(23, COUNT_STORE), 1, 3);
+    for (int c = 0; c < nch; c++)
+      if (egress_resume_check[c])
+        check_range(error_count_address(c, COUNT_STORE), 1, 3);
     check_range(error_count_address(1, COUNT_STORE), 1, 12);
     checks_wait();
     if (ingress_jumps[1] == 0)
@@ -2088,10 +2249,27 @@ module lodestar_tb;
     // Channel 1 refills its ingress store and then its egress store, 32 bytes each
     wait_tx_frames(2);
     check(REG_CHANNEL_ALARM + 16'd1, 0, 32'h2);
-    check(REG_CHANNEL_ALARM + 16'd3, 0, 32'h4);
-    check(REG_CHANNEL_ALARM + 16'd23, 0, 32'h4);
+    for (int c = 0; c < nch; c++)
+      if (egress_resume_check[c])
+        check(REG_CHANNEL_ALARM + 16'(c), 0, 32'h4);
+    checks_wait();
+
+    for (int c = 2; c <= 4; c += 2) begin
+      if (refill_flushes[c] != 1 || refill_resumes[c] != 1)
+        `BENCH_ERROR(("ERROR ingress channel %0d: %0d flushes and %0d refills in its burst, not one each", c,
+                      refill_flushes[c], refill_resumes[c]))
+      refill_watch[c] = 0;
+      source_burst[c] = 0;
+      source_on[c] = 1;
+    end
+    if (refill_low_samples[4] == 0)
+      `BENCH_ERROR(("ERROR ingress channel 4: no sample found its store below the refill level"))
+    check(REG_CHANNEL_ALARM + 16'd2, 0, 32'h2);
+    check(REG_CHANNEL_ALARM + 16'd4, 0, 32'h2);
     checks_wait();
     expect_traffic("after the overflows", 2);
+    for (int c = 0; c < nch; c++)
+      egress_resume_check[c] = 0;
   endtask
 
   task automatic run_jtag();
@@ -2141,6 +2319,14 @@ module lodestar_tb;
     jtag_shift_dr(64'h0, 10, data);
     if (data[9:0] != 0)
       `BENCH_ERROR(("ERROR MBIST_STATUS before any run reads %03h", data[9:0]))
+
+    // Both scans through the pause states
+    jtag_scan_paused(1, 64'(IR_IDCODE), 4, 2, data);
+    if (data[3:0] != 4'b0001)
+      `BENCH_ERROR(("ERROR IR capture %b in a paused scan", data[3:0]))
+    jtag_scan_paused(0, 64'h0, 32, 16, data);
+    if (data[31:0] != IDCODE_VALUE)
+      `BENCH_ERROR(("ERROR IDCODE reads %08h in a paused scan", data[31:0]))
 
     // The line carries on meanwhile
     check(REG_CHIP_ID, CHIP_ID_VALUE);
@@ -2260,6 +2446,15 @@ module lodestar_tb;
       rx_mark_known[c] = 0;
       overhead_corrected[c] = 0;
       overhead_lost[c] = 0;
+      egress_resume_check[c] = 0;
+      refill_watch[c] = 0;
+      refill_wait[c] = 0;
+      refill_quiet[c] = 0;
+      refill_resume_frame[c] = -1;
+      refill_flushes[c] = 0;
+      refill_resumes[c] = 0;
+      refill_low_samples[c] = 0;
+      refill_guard_until[c] = 0;
     end
 
     if (!$value$plusargs("test=%s", run_name))
