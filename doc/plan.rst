@@ -600,14 +600,29 @@ front of an empty FIFO would never start again.
 Test
 ====
 
-The design has full scan with 8 chains of about 1,125 flip-flops each
-(9,000 scan flip-flops, estimate). In test_mode the chip top takes
-scan_in[7:0] from tin_data[7:0] and drives tout_data[7:0] from scan_out[7:0],
-so the chains need no extra pads. At the 25 MHz shift clock a full load takes
-about 45 us (estimate). The one falling-edge flip-flop (the TDO stage of the
-TAP) is ordered ahead of the rising-edge flip-flops in its chain, so the
-chains need no lockup latches. A scan shift simulation through every chain
-runs on the final netlist.
+The design has full scan with 8 chains. Every flip-flop is a scan flop
+(13,033 in the placed design, so each chain holds 1,628 to 1,630 of them). In
+test_mode the chip top takes scan_in[7:0] from tin_data[7:0] and drives
+tout_data[7:0] from scan_out[7:0] through scan_out_mux cells, so the chains
+need no extra pads. At the 25 MHz shift clock a full load takes 1,630
+cycles, about 65 us.
+
+The chains are stitched by the flow after global placement, in the order of
+the placed flops. Because the timer also checks the scan data pins in
+functional mode, a chain only steps between clocks that the constraints
+bound against each other:
+
+* each chain starts and ends with about 21 trib_clk flip-flops, which meet
+  the tin_data and tout_data budgets,
+* the lrx_clk flip-flops and the tck flip-flops form one segment each,
+  placed between core_clk flip-flops,
+* the TDO stage of the TAP, the one falling-edge flip-flop, has a lockup
+  latch (sg13g2_dllrq_1, open while the tck tree is low) in front of it,
+* the first stage of every synchronizer is followed by its own second stage.
+
+In test mode the clock muxes put core_clk on every tree, so no other lockup
+latch is needed. The flow writes the order to build/lodestar/scan_chains.txt,
+and a scan shift simulation through every chain runs on the final netlist.
 
 Clock gates are sg13g2_slgcp_1 cells behind the clock_gate wrapper, with the
 scan enable on SCE. There is one gate per per-channel row, plus one per unit

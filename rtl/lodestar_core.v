@@ -67,9 +67,11 @@ module lodestar_core #(
     wire hold_mapping;
     wire line_soft_reset;
     wire trib_soft_reset;
-    wire core_reset_request_n = rst_n & ~hold_mapping;
-    wire line_reset_request_n = rst_n & ~hold_mapping & ~line_soft_reset;
-    wire trib_reset_request_n = rst_n & ~hold_mapping & ~trib_soft_reset;
+    // The MBIST hold and the soft resets come from flops, which shift with
+    // the chains, so test mode takes the reset from the pin alone.
+    wire core_reset_request_n = rst_n & (test_mode | ~hold_mapping);
+    wire line_reset_request_n = rst_n & (test_mode | (~hold_mapping & ~line_soft_reset));
+    wire trib_reset_request_n = rst_n & (test_mode | (~hold_mapping & ~trib_soft_reset));
     wire core_rst_n;
     wire mbist_rst_n;
     wire line_rst_n;
@@ -135,7 +137,7 @@ module lodestar_core #(
 
     state_init state_init (
         .clk          (core_clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (mbist_rst_n),
         .start        (init_start),
         .init_active  (init_active),
         .init_address (init_address),
