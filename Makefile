@@ -123,7 +123,7 @@ signoff-early: $(BUILD)/3_place.odb
 	signoff run signoff/lodestar.toml --early $<
 
 # Every step runs; the summary line counts them and the target fails on any miss.
-CI_STEPS := model signoff-quick place check-floorplan signoff-early
+CI_STEPS := model signoff-quick xcheck place check-floorplan signoff-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -133,3 +133,6 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Final database, GDS, hand-off views and the full sign-off run
+include flow/final.mk flow/handoff.mk

@@ -24,7 +24,12 @@ stitch_scan_chains $build_dir/scan_chains.txt
 # global route than at placement.
 set_max_transition 0.6 [current_design]
 estimate_parasitics -placement
+# repair_design leaves a net with a constant on it alone. The scan enable
+# reaches every flop and test_mode more than eight cells, so their case
+# analysis is lifted while they are buffered.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 

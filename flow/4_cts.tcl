@@ -19,7 +19,7 @@ exclude_forwarded_outputs
 estimate_parasitics -placement
 
 # Repair against the propagated clocks, setup first
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -setup_margin $cts_setup_margin -skip_pin_swap
 remove_buffer_chains
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

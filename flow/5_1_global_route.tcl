@@ -15,12 +15,11 @@ global_route -congestion_iterations 50 -verbose \
 estimate_parasitics -global_routing
 report_figures 5_1_global_route_before
 
-# Repair
-global_route -start_incremental
-repair_design
-repair_timing -setup -skip_pin_swap
-remove_buffer_chains
+# Hold repair against the routed clock and data wires. Setup is repaired
+# after detailed route, on extracted parasitics: repair_design on global
+# route parasitics ran for over half an hour without finishing.
 repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt

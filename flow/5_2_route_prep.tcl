@@ -16,8 +16,8 @@ estimate_parasitics -global_routing
 report_figures 5_2_route_prep_before
 
 # Hold in test mode
-global_route -start_incremental
 repair_timing -hold -hold_margin $test_hold_margin
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

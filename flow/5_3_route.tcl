@@ -6,9 +6,7 @@ load_stage $build_dir/5_2_route_prep.odb
 exclude_forwarded_outputs
 set_routing_layers -signal [join $router_layers -] -clock [join $router_layers -]
 
-detailed_route -bottom_routing_layer [lindex $router_layers 0] \
-  -top_routing_layer [lindex $router_layers end] \
-  -output_drc $report_dir/5_3_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $report_dir/5_3_route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $report_dir/5_3_antenna.rpt
 
 global_connect

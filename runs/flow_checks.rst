@@ -104,6 +104,20 @@ swapped::
       lrx_sof is on the south side, not east
       ltx_sof is on the east side, not south
 
+The scan chain part walks each chain back from its tout_data mux to its
+tin_data pad. On the grid database of the current RTL, which has scan flops
+but no chains yet, it fails::
+
+    scan chains: 0, 0, 0, 0, 0, 0, 0, 0 flops, 13033 scan flops
+    floorplan check FAILED:
+      scan enable of core.config_port.cfg_tx_count\[0\]$_DFFE_PN0P_ does not come from the scan_en pad
+      chain 0 is broken after 0 flops
+      ...
+      13033 scan flops are in no chain
+
+On the placed database it gives ``scan chains: 1630, 1629, 1629, 1629,
+1629, 1628, 1629, 1630 flops, 13033 scan flops``.
+
 On the good database it prints ``floorplan check passed``
 and exits with 0, and with a database path that does not exist it stops
 with ``no database to check`` and exits with 1.

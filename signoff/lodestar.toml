@@ -122,3 +122,10 @@ reason = "board load on the output pads, within the range of their delay tables"
 what = "latch"
 names = ["scan_lockup_latch"]
 reason = "lockup latch of the scan chain in front of the falling-edge TDO register; it is open while the tck tree is low"
+
+# Supplies enter at the four core supply pads of each net, where the grid's
+# straps land on the pads' own pins. Printed by scripts/supply_sources.tcl
+# from the grid stage's database.
+[power]
+sources.VDD = [["TopMetal2", 2451.00, 1339.89], ["TopMetal2", 1388.25, 2451.00], ["TopMetal2", 1336.25, 305.00], ["TopMetal2", 305.00, 1312.14]]
+sources.VSS = [["TopMetal2", 2446.00, 1430.65], ["TopMetal2", 1469.65, 2446.00], ["TopMetal2", 1430.65, 310.00], ["TopMetal2", 310.00, 1462.65]]

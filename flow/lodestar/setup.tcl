@@ -91,7 +91,10 @@ set ring_channel 60.0
 # Placement
 set place_density 0.60
 
-# Repair margins
+# Repair margins. Global route reads core_clk setup about 0.9 ns worse
+# than the clock tree stage's placement estimate, so the tree stage repairs
+# with some margin, and the rest is left to the routed database.
+set cts_setup_margin 0.2
 set hold_margin 0.05
 set test_hold_margin 0.05
 
