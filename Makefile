@@ -123,16 +123,20 @@ signoff-early: $(BUILD)/3_place.odb
 	signoff run signoff/lodestar.toml --early $<
 
 # Every step runs; the summary line counts them and the target fails on any miss.
+define run_steps
+@passed=0; failed=0; \
+for step in $(1); do \
+  echo "=== $$step"; \
+  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+done; \
+echo "$$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
 CI_STEPS := model signoff-quick xcheck place check-floorplan signoff-early
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_steps,$(CI_STEPS))
 
 # Final database, GDS, hand-off views and the full sign-off run
 include flow/final.mk flow/handoff.mk

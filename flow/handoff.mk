@@ -53,14 +53,7 @@ SIGNOFF_STEPS := rebuild signoff-run handoff scan-shift current-density clock-re
 
 .PHONY: signoff rebuild signoff-run scan-shift current-density clock-report utilization x-check
 signoff:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_steps,$(SIGNOFF_STEPS))
 
 rebuild:
 	$(MAKE) --no-print-directory clean-flow
