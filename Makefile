@@ -59,10 +59,10 @@ $(eval $(call stamp,4_cts,flow/4_cts.tcl $(SETUP) flow/lodestar/clock.tcl $(CONS
   $(BUILD)/3_place.odb))
 $(eval $(call stamp,4_2_test_hold,flow/4_2_test_hold.tcl $(SETUP) $(CONSTRAINTS) \
   $(BUILD)/4_cts.odb))
-$(eval $(call stamp,5_1_global_route,flow/5_1_global_route.tcl $(SETUP) $(CONSTRAINTS) \
-  $(BUILD)/4_2_test_hold.odb))
-$(eval $(call stamp,5_2_route_prep,flow/5_2_route_prep.tcl $(SETUP) $(CONSTRAINTS) \
-  $(BUILD)/5_1_global_route.odb))
+$(eval $(call stamp,5_1_global_route,flow/5_1_global_route.tcl $(SETUP) flow/lodestar/route.tcl \
+  $(CONSTRAINTS) $(BUILD)/4_2_test_hold.odb))
+$(eval $(call stamp,5_2_route_prep,flow/5_2_route_prep.tcl $(SETUP) flow/lodestar/route.tcl \
+  $(CONSTRAINTS) $(BUILD)/5_1_global_route.odb))
 $(eval $(call stamp,5_3_route,flow/5_3_route.tcl $(SETUP) $(CONSTRAINTS) \
   $(BUILD)/5_2_route_prep.odb))
 

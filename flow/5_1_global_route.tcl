@@ -5,10 +5,7 @@ set ::clock_tree_built 1
 load_stage $build_dir/4_2_test_hold.odb
 exclude_forwarded_outputs
 set_dont_use $dont_use_cells
-set_routing_layers -signal [join $router_layers -] -clock [join $router_layers -]
-dict for {layer adjustment} $layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source flow/lodestar/route.tcl
 
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $report_dir/5_1_congestion.rpt

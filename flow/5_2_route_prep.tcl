@@ -5,10 +5,7 @@ set ::clock_tree_built 1
 set flow_mode test
 load_stage $build_dir/5_1_global_route.odb
 set_dont_use $dont_use_cells
-set_routing_layers -signal [join $router_layers -] -clock [join $router_layers -]
-dict for {layer adjustment} $layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source flow/lodestar/route.tcl
 
 # The routes are not kept in the database, so they are made again.
 global_route -congestion_iterations 50 -verbose

@@ -192,17 +192,17 @@ def fill(name, blocked, pitch, shapes):
 
 
 # Activ and GatPoly take no fill over or beside any cell, nor in the
-# keep-out. The footprint gives 0.42 um (AFil.b) and 0.8 um (GFil.c)
-# between fills at least, and the GatPoly box covers the Activ box by
-# 0.2 um on every side, over the 0.18 um end cap of GFil.j.
+# keep-out. Neighbouring fills stand 1.3 um apart on Activ (AFil.b asks
+# 0.42) and 0.9 um on GatPoly (GFil.c asks 0.8), and the GatPoly box covers
+# the Activ box by 0.2 um on every side, over the 0.18 um end cap of GFil.j.
 fill("Activ and GatPoly", frame + keepout + outlines(cell_names, 1.5), 5.0,
      [(1, 22, 0.65), (5, 22, 0.45)])
 
-# Metal1 to Metal5 keep 1.0 um from drawn metal of their own layer, from the
-# SRAMs (solid on Metal1 to Metal4) and from the pad ring. Metal1 stays off
-# the standard cells, which are full of it between their rails. Its squares
-# are 4.2 um rather than 4.0, since its global minimum of 35% is the one
-# with the least margin.
+# Metal1 to Metal5 keep 1.0 um (Metal1 0.9 um) from drawn metal of their own
+# layer, from the SRAMs (solid on Metal1 to Metal4) and from the pad ring.
+# Metal1 stays off the standard cells, which are full of it between their
+# rails. Its squares are 4.2 um rather than 4.0, since its global minimum
+# of 35% is the one with the least margin.
 for number, layer in enumerate([8, 10, 30, 50, 67], start=1):
     blocked = frame + keepout + pad_area
     if number == 1:

@@ -148,6 +148,43 @@ corners. Ideal clocks before the clock tree, propagated after it.
      - not run
      - 1,432,772
 
+   * - ``scan_stitching``, chains by place alone, placement
+     - placement
+     - 0.287 / 0 (lrx_clk -13.834, tck -26.438 on scan pins)
+     - not repaired
+     - not run
+     - not run
+     - 1,282,229
+
+   * - ``first_route``, placement
+     - placement
+     - 0.122 / 0
+     - not repaired
+     - not run
+     - not run
+     - 1,302,266
+   * - ``first_route``, clock tree
+     - clock tree
+     - 0.153 / 0
+     - 0.050
+     - not run
+     - not run
+     - 1,472,972
+   * - ``first_route``, global route
+     - global route
+     - -1.056 / -116.5
+     - -0.093
+     - 0
+     - not run
+     - 1,484,958
+   * - ``first_route``, detailed route, stopped
+     - second pass of detailed route
+     - not timed
+     - not timed
+     - 0
+     - 63,517 router violations after the first pass
+     - 1,488,746
+
 ``flow_checks.rst`` records the flow's own checks on bad inputs, and
 ``channel_count.rst`` the choice of 48 channels. The first, second and
 third placements were made at 63 channels, the later rows at 48. Every

@@ -99,6 +99,24 @@ proc joint_span {corridor along} {
   return [list [expr {$middle - $joint_width / 2}] [expr {$middle + $joint_width / 2}]]
 }
 
+# Where the joint crosses a ring via that a VDD strap already has, that via
+# joins it to the ring, and a second array beside it would break the
+# TopVia2 spacing rules (TV2.a, TV2.b).
+proc side_joint_via {joints x y} {
+  global block side_via
+  set clear [dbu 6.0]
+  set footprint [list [expr {$x - $clear}] [expr {$y - $clear}] [expr {$x + $clear}] [expr {$y + $clear}]]
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] && [[$wire getBlockVia] getTopLayer] eq [[ord::get_db_tech] findLayer TopMetal2] &&
+          [overlap [box_of $wire] $footprint]} {
+        return
+      }
+    }
+  }
+  odb::dbSBox_create $joints $side_via $x $y STRIPE
+}
+
 set joints [odb::dbSWire_create [$block findNet VDD] ROUTED]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_IOPadVdd"} continue
@@ -115,13 +133,11 @@ foreach inst [$block getInsts] {
     set reach [list [expr {$core_x1 + $ring_inner}] [expr {$x0 + $pin_reach}]]
     lassign [joint_span [list [lindex $reach 0] $y0 [lindex $reach 1] $y1] y] low high
     odb::dbSBox_create $joints $top_metal2 [lindex $reach 0] $low [lindex $reach 1] $high STRIPE
-    odb::dbSBox_create $joints $side_via [expr {$core_x1 + $ring_middle}] \
-      [expr {($low + $high) / 2}] STRIPE
+    side_joint_via $joints [expr {$core_x1 + $ring_middle}] [expr {($low + $high) / 2}]
   } else {
     set reach [list [expr {$x1 - $pin_reach}] [expr {$core_x0 - $ring_inner}]]
     lassign [joint_span [list [lindex $reach 0] $y0 [lindex $reach 1] $y1] y] low high
     odb::dbSBox_create $joints $top_metal2 [lindex $reach 0] $low [lindex $reach 1] $high STRIPE
-    odb::dbSBox_create $joints $side_via [expr {$core_x0 - $ring_middle}] \
-      [expr {($low + $high) / 2}] STRIPE
+    side_joint_via $joints [expr {$core_x0 - $ring_middle}] [expr {($low + $high) / 2}]
   }
 }
