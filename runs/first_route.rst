@@ -60,9 +60,44 @@ Metal2 is the lower vertical layer and takes every pin access from Metal1,
 yet global route had left it only 30% of its tracks free, and it carried
 more than twice the wire of Metal4. The run was stopped 10% into the second
 pass, at 63,517 violations, since at 25 minutes a pass it could not finish
-in this session. Global route now keeps 65% of Metal2 and 50% of Metal3
-free (``flow/lodestar/route.tcl``), which sends vertical wires to Metal4,
-and the stages from global route on were run again.
+in this session.
+
+Global route with more of Metal2 free
+-------------------------------------
+
+Global route was then run again from the hold-repaired clock tree database
+with adjustments of 0.65 on Metal2 and 0.5 on Metal3, which sends vertical
+wires to Metal4. It left Metal2 a third of its tracks::
+
+    Layer     Direction    Original      Derated      Resource
+    Metal2     Vertical      1182744        391227          66.92%
+    Metal3     Horizontal    1493121        714375          52.16%
+    Metal4     Vertical      1194168        953806          20.13%
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net:
+    clknet_0_core.pacer.channel_rows\[28\].row_clock
+
+After 104 extra iterations, and two clock nets stripped of their wider
+rule, the overflow was still not removed, and the run was stopped. The SRAM
+rows leave vertical wires only their gaps on Metal2 and Metal4, so this
+design cannot give Metal2 up to the extent that a block without macro rows
+can. ``flow/lodestar/route.tcl`` is back at the placement's adjustments.
+
+The placement
+-------------
+
+.. image:: first_route.png
+   :width: 400
+
+The picture of the route preparation database (``flow/image.tcl``) shows
+the cause. The standard cells sit in one dense block in the middle of the
+core, and the corners and the bands beside the SRAM rows are empty. The
+cells fill 43% of the core less macros and keep-out after placement and 49%
+after the tree and repairs, but the placement target density of 0.60 let
+the global placer pack them at 60% and leave the rest of the rows free, so
+every pin access and every vertical wire of the block competes for the
+same Metal2 tracks. The target is now 0.50, the final fill, so that the
+cells spread over the whole core. That setting has been run through
+placement in CI only; the route is the next run.
 
 Not run on this database: detailed route to the end, fill, GDS, and every
 sign-off check that needs them.

@@ -184,6 +184,13 @@ corners. Ideal clocks before the clock tree, propagated after it.
      - 0
      - 63,517 router violations after the first pass
      - 1,488,746
+   * - ``first_route``, global route with 0.65 on Metal2, stopped
+     - global route
+     - not timed
+     - not timed
+     - not removed after 104 extra iterations
+     - not run
+     - 1,475,666
 
 ``flow_checks.rst`` records the flow's own checks on bad inputs, and
 ``channel_count.rst`` the choice of 48 channels. The first, second and

@@ -89,7 +89,12 @@ set bondpad bondpad_70x70
 set ring_channel 60.0
 
 # Placement
-set place_density 0.60
+# The cells fill 43% of the core less macros and keep-out after placement,
+# and about 50% after the tree and repairs. A target of 0.60 packed them
+# into a block in the middle of the core, where the first detailed route
+# left most of its violations on Metal2, and the corners stayed empty, so
+# the target now sits at the final fill.
+set place_density 0.50
 
 # Repair margins. Global route reads core_clk setup about 0.9 ns worse
 # than the clock tree stage's placement estimate, so the tree stage repairs

@@ -23,7 +23,10 @@ CI runs the flow through placement. The first detailed route of the
 scan-stitched netlist was stopped in its second pass with 63,517 router
 violations, most of them on a crowded Metal2 (`runs/first_route.rst`), so
 there is no routed database, GDS of the design or whole sign-off run yet.
-Open sign-off items are listed in `signoff/pending`.
+The placement had packed the cells into the middle of the core at its
+target density of 0.60; the target is now 0.50, which CI has run through
+placement, and the route with it is the next run. Open sign-off items are
+listed in `signoff/pending`.
 
 The channel count was set from the first synthesis, as the specification
 asks. At 63 channels the netlist synthesized to about 56,000 logic cells and
