@@ -97,7 +97,14 @@ the global placer pack them at 60% and leave the rest of the rows free, so
 every pin access and every vertical wire of the block competes for the
 same Metal2 tracks. The target is now 0.50, the final fill, so that the
 cells spread over the whole core. That setting has been run through
-placement in CI only; the route is the next run.
+placement in CI only (the clean-checkout run at commit d0d0196), where
+core_clk setup at placement came out at +0.316 ns against +0.122 ns, with
+67,580 cells, and the cells now reach most of the rows:
+
+.. image:: placement_density50.png
+   :width: 400
+
+The route with it is the next run.
 
 Not run on this database: detailed route to the end, fill, GDS, and every
 sign-off check that needs them.

@@ -192,6 +192,14 @@ corners. Ideal clocks before the clock tree, propagated after it.
      - not run
      - 1,475,666
 
+   * - CI run at commit d0d0196, placement at target density 0.50
+     - placement
+     - 0.316 / 0
+     - not repaired
+     - not run
+     - not run
+     - 1,307,963
+
 ``flow_checks.rst`` records the flow's own checks on bad inputs, and
 ``channel_count.rst`` the choice of 48 channels. The first, second and
 third placements were made at 63 channels, the later rows at 48. Every

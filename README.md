@@ -7,7 +7,7 @@ of the line frame, with the number of client bytes per container chosen from
 the fill of the channel's elastic store. The chip is one flat level in IHP
 SG13G2 with a 75-pad ring, eight SRAM macros and a core clock of 116.64 MHz.
 
-<img src="runs/placement_nch48.png" width="320" alt="Placed design">
+<img src="runs/placement_density50.png" width="320" alt="Placed design">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review findings in
