@@ -66,7 +66,7 @@ $(eval $(call stamp,5_2_route_prep,flow/5_2_route_prep.tcl $(SETUP) flow/lodesta
   $(CONSTRAINTS) $(BUILD)/5_1_global_route.odb))
 $(eval $(call stamp,5_3_route,flow/5_3_route.tcl $(SETUP) $(CONSTRAINTS) \
   $(BUILD)/5_2_route_prep.odb))
-$(eval $(call stamp,5_4_eco,flow/5_4_eco.tcl $(SETUP) flow/lodestar/route.tcl \
+$(eval $(call stamp,5_4_eco,flow/5_4_eco.tcl $(SETUP) flow/lodestar/route.tcl flow/lodestar/clock_split.tcl \
   $(CONSTRAINTS) $(BUILD)/5_3_route.odb $(BUILD)/5_3_route.spef))
 
 # Stages

@@ -20,11 +20,21 @@ global_route -congestion_iterations 50 -verbose
 # changes are estimated from placement. The flow extracts with the kit's
 # nominal rules, while sign-off times the slow corner with maximum RC, about
 # 11% above, so setup is repaired with a margin.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_3_route.spef
+proc load_parasitics {} {
+  global build_dir
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_3_route.spef
+  }
 }
+load_parasitics
 report_figures 5_4_eco_before
+
+# Clock leaf nets whose far clock pins see slow edges get copies of their
+# leaf buffer (clock_split.tcl). Sign-off's limit is 150 ps at typical;
+# the slow corner, read here, is slower, and the split nets are timed on
+# placement estimates until they are routed, so the limit here is 130 ps.
+source flow/lodestar/clock_split.tcl
 
 # Pins and places of every net before the repair
 proc net_signatures {} {
@@ -51,6 +61,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 global_route -start_incremental
+split_slow_clock_nets 0.130 60 8
+# The resizer refuses to start while the estimator holds nets changed
+# outside it (EST-0104), so the parasitics are loaded again: the split nets
+# from placement, the rest from the extraction. The old leaf nets keep
+# their routed wire there until they are routed again, which overstates
+# their load.
+load_parasitics
 repair_design -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose

@@ -257,13 +257,20 @@ corners. Ideal clocks before the clock tree, propagated after it.
      - 0 (6 extra iterations)
      - not run
      - 1,499,192
-   * - ``third_route``, detailed route, stopped
-     - ninth pass of detailed route
-     - not timed
-     - not timed
+   * - ``third_route``, detailed route
+     - detailed route, 22 passes, separate extraction
+     - -0.688 / -22.5
+     - -0.071
      - 0
-     - 92 router violations after the eighth pass
+     - 0 router violations; 46 antenna pin violations
      - 1,502,637
+   * - ``third_route``, ECO
+     - ECO, separate extraction
+     - -0.431 / -1.8
+     - -0.148
+     - 0
+     - 0 router violations; 0 antenna violations
+     - 1,514,893
 
 ``flow_checks.rst`` records the flow's own checks on bad inputs, and
 ``channel_count.rst`` the choice of 48 channels. The first, second and

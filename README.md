@@ -36,12 +36,17 @@ keep rows that say they are not yet judged, and rtl has no row.
 Since that record the constraints count the port budgets from the clock
 pins, clock buffers that the tree builder leaves over a macro are moved to
 its edge on their loads' side, global route repairs slew, capacitance and
-setup as well as hold, and the ECO stage routes globally in its own session
-and repairs antennas after detailed route. The third route
-(`runs/third_route.rst`) with these changes reached global route at
--0.32 ns of setup and +0.002 ns of hold, and its detailed route had reached
-92 router violations after eight passes when the record was written. Its
-ECO, GDS and sign-off run have not been made yet.
+setup as well as hold, and the ECO stage routes globally in its own session,
+copies clock leaf buffers whose far clock pins see slow edges, and repairs
+antennas after detailed route. The third route (`runs/third_route.rst`)
+with these changes routed with no router violation; its ECO, the first to
+run on a routed database, took setup on the extracted parasitics from
+-0.69 to -0.43 ns and left no router violation and no antenna violation,
+but hold went from -0.07 to -0.15 ns at six registers behind the new clock
+buffer copies, whose upstream wires the repair had timed on placement
+estimates. The GDS was written from the ECO database, and a whole
+`signoff run` on it had not finished when this was written; until it has,
+the rows of `signoff/pending` stand on the second route's figures.
 
 The channel count was set from the first synthesis, as the specification
 asks. At 63 channels the netlist synthesized to about 56,000 logic cells and
@@ -94,7 +99,7 @@ kit under `$PDK_ROOT`.
 | `scripts/xcheck.sh` | four-state simulation of the RTL in Icarus: no output unknown after reset |
 | `make place` | synthesis, floorplan with pads and grid, placement and scan stitching into `build/lodestar/` |
 | `make route` | clock tree, hold repair in functional and test mode, global and detailed route |
-| `make eco` | slew, capacitance, setup and hold repair on the routed database against its extracted parasitics, with an incremental route and antenna repair after it (its earlier form stopped on EST-0104 on the second route; this form has not yet run on a routed database); `make gds` takes its database |
+| `make eco` | clock leaf buffer copies for slow clock pins, then slew, capacitance, setup and hold repair on the routed database against its extracted parasitics, with an incremental route and antenna repair after it; `make gds` takes its database |
 | `make gds` | the final database and the GDS with seal ring and fill |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode and the pad order in `build/lodestar/handoff/` |
 | `make signoff` | a clean rebuild to GDS, the whole `signoff run`, the hand-off views and the project's own scripts (scan shift, current density, clock spread, utilization, four-state check) |
