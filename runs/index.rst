@@ -271,6 +271,13 @@ corners. Ideal clocks before the clock tree, propagated after it.
      - 0
      - 0 router violations; 0 antenna violations
      - 1,514,893
+   * - ``third_route``, sign-off run
+     - GDS, whole signoff run (drc unfinished)
+     - -0.946 / -10.0
+     - -0.128 (fast)
+     - 0
+     - 0 router violations; LVS pass; drc not finished
+     - 1,514,893
 
 ``flow_checks.rst`` records the flow's own checks on bad inputs, and
 ``channel_count.rst`` the choice of 48 channels. The first, second and

@@ -206,3 +206,87 @@ GDS
 
 ``make gds`` wrote the final database and the GDS from the ECO database in
 7 minutes 26 seconds. The layout picture is ``third_route.png``.
+
+Sign-off run
+------------
+
+The whole ``signoff run signoff/lodestar.toml -j 10 --record`` (signoff
+1.6d) on this GDS and final database, started beside a continuous-
+integration run of the same commit:
+
+=============  ==============================================================
+Check          Result
+=============  ==============================================================
+lock, design,  pass
+size,
+structure,
+bench,
+placement,
+grid, equiv,
+coverage,
+crossings,
+parasitics,
+macros,
+corners,
+exceptions,
+constrained,
+gatesim,
+power, rtl,
+mutants
+lvs            pass (27 items; SRAMs, pads and I/O fillers as black boxes)
+drc            not finished when this record was written: the density deck
+               and the extra decks ran first, and the kit's main deck began
+               68 minutes into the run
+antenna        no net over the ratio; failed only on its stale pending row
+               (the second route's 44 nets), since removed
+sdc            every item passed; failed only on its stale pending row (the
+               port budgets), since removed
+ir             within the limit (the ir step's logs: 0.30% worst drop on VDD,
+               0.39% on VSS); failed only on its stale pending row, since
+               removed
+routing        no router violation, open or short; 65 nets above Metal5,
+               the ports on the bond pads (TopMetal2)
+slack          setup -0.946 ns at slow in func and mbist (30 endpoints, TNS
+               -10.0 ns, worst config_port fetch_index[0] to staged_crc[2]);
+               hold -0.128 ns at fast (19 endpoints), -0.087 ns at typical
+               (9), -0.026 ns at slow (1) in every mode, worst
+               store_writer channel_row[8].bsm[2] to channel_row[40].bsm[7]
+electrical     slew over the limit on 34 pins at slow (worst wire1874/A,
+               3.379 ns against 2.507), capacitance on 14 (worst
+               fanout17022/X, 410 fF against 300)
+clocks         clock-pin slew at typical passes; port_skew in shift and
+               capture at slow 1.730 ns against 1.2 ns (99 of 12,923 port
+               registers, latest config_port queue_entries[14].data[21])
+=============  ==============================================================
+
+Of the 34 slew pins, 18 are on the nets of two sg13g2_buf_1 fanout
+buffers (fanout17022, fanout17037) that the ECO's repair_design inserted,
+where it counted antenna diodes as loads; the same two buffers give the
+two worst capacitance misses. The others are the long nets of two weak
+gates (_098734_, an o21ai_1 that drives wire1874, and _105779_, a nor2_1
+that drives the gate of store_writer channel_row[46]), SRAM address, mask
+and enable inputs, and 2P SRAM B_DOUT outputs up to 77 fF against 64. The
+worst hold paths are those of the probe above, behind clkbuf_split
+copies. Setup at sign-off reads 0.5 ns worse than the flow's extraction
+(-0.431 ns): sign-off times the slow corner with the maximum RC, the
+nominal capacitance times 1.12.
+
+The mutation test passed with survivors noted: four in the whole draw
+(deframer first_address bit 6 on start_drop, the line transmit FIFO's
+storage, pacer_event_held and the core reset synchronizer's second stage,
+the last three never reset) and three in the control-logic draw.
+
+The project's own scripts on the same database: ``make current-density``
+judged 471,522 metal segments and 39,196 via arrays with no segment over
+the limit (worst Metal1 rail segment at 40.9% of the 70% limit, worst
+via TopVia1 at 4.6%, with currents times 1.25); ``make clock-report`` on
+placement estimates read core_clk arrivals of 2.384 to 4.154 ns at slow
+(spread 1.770 ns, SRAM pins 0.156 ns) and 1.266 to 2.311 ns at fast;
+``make utilization`` read 60.90% (73,655 cells, 1,514,893 um2, 3,408
+clock buffers, 307 clock gates); ``scripts/scan_shift.sh`` passed on all
+8 chains of the final netlist (13,012 scan flops, one lockup latch) in 10
+minutes; ``make handoff`` wrote the GDS, LEF, netlists, pad order, SDC per
+mode and Liberty and SPEF per corner in 10 minutes. The run's power
+figures and full record are in its report.json, which is written when the
+run ends; the power check passed and full_rate_pct read 100.0 in the bench
+step.

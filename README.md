@@ -18,35 +18,31 @@ recorded in [runs/](runs/index.rst).
 ## Status
 
 The design is **not signed off**. The RTL is frozen, and the flow runs
-from RTL to a routed database, GDS with seal ring and fill, and a whole
-sign-off run; CI runs the flow through placement. The second route
-(`runs/second_route.rst`) routed with no router violation after 17 passes,
-and the first whole `signoff run` on its GDS passed the placement, macros,
-grid, structure, equivalence, crossings, corners, gate-level simulation,
-power and parasitics checks. It missed on setup (-2.0 ns at the slow
-corner), hold (-0.23 ns), electrical slew and capacitance on long routed
-nets, antennas (44 nets), clock-pin slew in config_port's gated trees and
-the port budgets (`sdc`). These are the ECO's and the constraints' next
-work. The routed database was not repaired: the ECO stage stopped on an
-error of the resizer. Each miss is in `signoff/pending` with its figure and
-cause. The run's drc, lvs, ir, rtl and mutants checks had not finished when
-the record was written. lvs and mutants passed later in the run, ir and drc
-keep rows that say they are not yet judged, and rtl has no row.
+from RTL to a routed and repaired database, GDS with seal ring and fill,
+and a whole sign-off run; CI runs the flow through placement. The latest
+full run is the third route (`runs/third_route.rst`): no router violation
+and no antenna violation after its ECO, the first ECO to run on a routed
+database. The whole `signoff run` on its GDS passed every check but four,
+each listed in `signoff/pending` with its figure and cause (antenna, sdc
+and ir failed only on stale pending rows of the second route, since
+removed): slack (setup
+-0.95 ns at slow on 30 endpoints; hold -0.13 ns at fast on 19), electrical
+(slew on 34 pins and capacitance on 14, most on two weak fanout buffers
+that the ECO inserted), clocks (port register skew of 1.73 ns against
+1.2 ns in the two scan modes) and routing (the bond pads' ports on
+TopMetal2, which the Metal5 limit does not allow for). LVS passed. The
+run's drc step had not finished when this was written, so DRC is not yet
+judged on this GDS, and `runs/signoff.csv` (written at the end of a
+recorded run) does not exist yet.
 
-Since that record the constraints count the port budgets from the clock
-pins, clock buffers that the tree builder leaves over a macro are moved to
-its edge on their loads' side, global route repairs slew, capacitance and
-setup as well as hold, and the ECO stage routes globally in its own session,
-copies clock leaf buffers whose far clock pins see slow edges, and repairs
-antennas after detailed route. The third route (`runs/third_route.rst`)
-with these changes routed with no router violation; its ECO, the first to
-run on a routed database, took setup on the extracted parasitics from
--0.69 to -0.43 ns and left no router violation and no antenna violation,
-but hold went from -0.07 to -0.15 ns at six registers behind the new clock
-buffer copies, whose upstream wires the repair had timed on placement
-estimates. The GDS was written from the ECO database, and a whole
-`signoff run` on it had not finished when this was written; until it has,
-the rows of `signoff/pending` stand on the second route's figures.
+Against the second route, the ECO cleared the antennas, the port budgets
+now pass signoff sdc, and a new step of the ECO, which copies clock leaf
+buffers where far clock pins see slow edges, brought clock-pin slew under
+its limit. The hold misses are at registers behind those copies, whose
+upstream wires the ECO's hold repair timed on placement estimates. The
+next work is a second ECO round on the ECO's own extraction, the clock
+split moved to the tree stage, and repair_design kept from counting
+antenna diodes as loads.
 
 The channel count was set from the first synthesis, as the specification
 asks. At 63 channels the netlist synthesized to about 56,000 logic cells and
@@ -70,20 +66,24 @@ Slow corner (1.08 V, 125 C) with 5% derates unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.573 ns | setup WNS -2.003 ns (322 endpoints, TNS -129.6 ns) in func and mbist, routed and not yet repaired | signoff slack, `runs/second_route.rst`, RTL d435bf0, flow a25c66c |
-| Setup uncertainty | 0.26 ns | applied in every mode; signoff sdc items on clocks pass | same run |
-| Hold uncertainty | 50 ps | applied; hold WNS -0.231 ns at slow in every mode (11 endpoints) | same run |
-| Line receive input delay | 5.8 ns | the second route's SDC wrote the budget from the mean clock arrival, which signoff sdc rejected at a pad (minimum 2.8 ns against 1 ns from the pin edge); the SDC now counts it from the clock pin, which signoff --early passes at placement and no run after the tree has judged yet | same run; CI at c0503bd |
-| Line transmit output delay | 5.1 ns | setup slack +0.27 ns (slow) and +0.66 ns (fast) after the clock tree, one corner loaded | `make ports` on the clock tree database, commit 227268c |
-| Tributary input and output delay | 24 ns and 26 ns | budgets rejected by signoff sdc as for the line receive inputs | signoff, `runs/second_route.rst` |
-| Full rate, both directions | 100% | 100% of 96 channel directions; the twelve runs also pass in gate simulation of the final netlist | signoff bench and gatesim, same run |
-| Line and branch coverage | 90% | 97.9% of lines, 95.8% of branches at commit 0f4d120; coverage passes at the frozen RTL | signoff coverage, same run |
-| Scan | 8 chains | 8 chains of 1,625 to 1,627 flops (13,012 scan flops); shift simulation of the final netlist passes | `scripts/scan_shift.sh`, `runs/second_route.rst` |
-| Static IR drop per rail | 1.6% at workload power | 0.30% on VDD and 0.39% on VSS at 69.2 mW, from the ir step's logs; the check's verdict not yet printed | signoff ir, `runs/second_route.rst` |
-| Current density | 70% of DC limit | worst Metal1 rail segment at 41.1% and worst via (TopVia1) at 4.6% of the 70% limit, with currents times 1.25 | `make current-density` on that run, `runs/second_route.rst` |
-| DRC and LVS | clean | LVS passes; DRC not finished in this record | signoff lvs and drc, `runs/second_route.rst` |
-| Router violations | 0 | 0 after 17 passes | `runs/second_route.rst` |
-| Placed cells | 32,000 (estimate) | 66,458 at placement, 72,824 after the tree and repairs (16,294 buffers), 1,494,890 um2 | `runs/second_route.rst` |
+| Core clock | 8.573 ns | setup WNS -0.946 ns (30 endpoints, TNS -10.0 ns) in func and mbist, after the ECO | signoff slack, `runs/third_route.rst`, RTL d435bf0, flow b4d0bd9 |
+| Setup uncertainty | 0.26 ns | applied in every mode; signoff sdc passes | same run |
+| Hold uncertainty | 50 ps | applied; hold WNS -0.128 ns at fast, -0.087 ns at typical, -0.026 ns at slow in every mode (19, 9 and 1 endpoints) | same run |
+| Line receive input delay | 5.8 ns | constrained from the clock pin; signoff sdc and slack pass on every lrx port | same run |
+| Line transmit output delay | 5.1 ns | constrained against the forwarded ltx_clk; no ltx port among signoff's slack misses | same run |
+| Tributary input and output delay | 24 ns and 26 ns | constrained from the clock pin; signoff sdc passes, no trib port among the slack misses | same run |
+| Clock-pin slew | 150 ps at typical | passes since the ECO's clock split (the second route had 287 pins over, up to 341 ps) | signoff clocks, same run |
+| Port register skew | signoff's clocks bar | 1.730 ns against 1.2 ns in shift and capture (99 of 12,923 registers); func and mbist pass | same run |
+| Clock spread per clock | (reported) | core_clk 2.384 to 4.154 ns at slow (SRAM pins 2.384 to 2.540), lrx_clk 2.017 to 2.445, trib_clk 1.872 to 2.235, tck 1.470 to 1.657; placement estimates | `make clock-report`, same database |
+| Full rate, both directions | 100% | full_rate_pct 100.0; the twelve runs also pass in gate simulation of the final netlist | signoff bench and gatesim, same run |
+| Line and branch coverage | 90% | coverage passes at the frozen RTL (97.9% of lines, 95.8% of branches at commit 0f4d120) | signoff coverage, same run |
+| Scan | 8 chains | 8 chains of 1,625 to 1,627 flops (13,012 scan flops); shift simulation of the final netlist passes on all 8 chains | `scripts/scan_shift.sh`, same database |
+| Static IR drop per rail | 1.6% at workload power | 0.30% on VDD and 0.39% on VSS (the ir step's logs); signoff ir passes | signoff ir, same run |
+| Current density | 70% of DC limit | worst Metal1 rail segment at 40.9% and worst via (TopVia1) at 4.6% of the 70% limit, with currents times 1.25 | `make current-density` on that run |
+| DRC and LVS | clean | LVS passes; DRC not finished when the record was written | signoff lvs and drc, same run |
+| Antennas | ratio 200 | no net over the ratio | signoff antenna, same run |
+| Router violations | 0 | 0 after 22 passes, and 0 after the ECO's route and its antenna round | `runs/third_route.rst`, RTL d435bf0, flow b4d0bd9 |
+| Placed cells | 32,000 (estimate) | 66,458 at placement, 73,655 after the tree, repairs and ECO (16,571 buffers), 1,514,893 um2; utilization 60.90% | `runs/third_route.rst`, RTL d435bf0, flow b4d0bd9, `make utilization` |
 
 ## Building and testing
 
