@@ -32,7 +32,7 @@ test_hold: $(BUILD)/4_2_test_hold.odb
 global_route: $(BUILD)/5_1_global_route.odb
 route_prep: $(BUILD)/5_2_route_prep.odb
 route: $(BUILD)/5_3_route.spef
-eco: $(BUILD)/5_4_eco.spef
+eco: $(BUILD)/5_5_eco.spef
 
 $(LOGS):
 	mkdir -p $@
@@ -68,6 +68,8 @@ $(eval $(call stamp,5_3_route,flow/5_3_route.tcl $(SETUP) $(CONSTRAINTS) \
   $(BUILD)/5_2_route_prep.odb))
 $(eval $(call stamp,5_4_eco,flow/5_4_eco.tcl $(SETUP) flow/lodestar/route.tcl flow/lodestar/clock_split.tcl \
   $(CONSTRAINTS) $(BUILD)/5_3_route.odb $(BUILD)/5_3_route.spef))
+$(eval $(call stamp,5_5_eco,flow/5_5_eco.tcl $(SETUP) flow/lodestar/route.tcl \
+  $(CONSTRAINTS) $(BUILD)/5_4_eco.odb $(BUILD)/5_4_eco.spef))
 
 # Stages
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.inputs
@@ -97,6 +99,7 @@ $(BUILD)/$(1).spef: $(BUILD)/$(1).odb flow/extract.tcl flow/report_routed.tcl
 endef
 $(eval $(call routed_parasitics,5_3_route))
 $(eval $(call routed_parasitics,5_4_eco))
+$(eval $(call routed_parasitics,5_5_eco))
 
 # Checks and pictures
 check-floorplan: $(BUILD)/3_place.odb

@@ -214,6 +214,78 @@ for number, layer in enumerate([8, 10, 30, 50, 67], start=1):
         blocked += macro_area
     fill(f"Metal{number}", blocked, 5.0, [(layer, 22, 0.4 if number == 1 else 0.5)])
 
+# Metal2 to Metal5 between the wires
+# The squares alone left Metal2 at 28.8% of the die, under the 35% of M2.j,
+# and 800 um windows of Metal2 to Metal5 over the routed logic at 20.5 to
+# 23.9%, under the 25% of MFil.h (sign-off run of the third route): routed
+# logic has few free squares of 6 um. In tiles of 100 um, the area 0.42 um
+# clear of drawn metal, fill and blockages (MFil.c) is cut by lines of
+# 0.42 um every 5.42 um in both directions, so that no piece's outline
+# exceeds 5 um (MFil.a2 takes the larger side of the outline), and opened
+# by 1 um (M2Fil.a1). Tiles shrink by 0.21 um, so pieces of neighbouring
+# tiles stand 0.42 um apart. Where an opening splits a free area with a
+# short neck, its pieces can stand closer than 0.42 um (M2Fil.b), and a
+# stepped piece can be under 1 um corner to corner: such pieces are
+# dropped. A tile takes pieces only until its layer covers 40% of it: with
+# every piece, Metal4 and Metal5 covered 60.3% and 65.9% of the die, over
+# the 60% of M4.k and M5.k.
+strip_tile = um(100.0)
+target = 0.40
+period = um(5.42)
+gap = um(0.42)
+
+
+def grid_lines(box):
+    lines = pya.Region()
+    for x in range(box.left // period * period + period - gap, box.right, period):
+        lines.insert(pya.Box(x, box.bottom, x + gap, box.top))
+    for y in range(box.bottom // period * period + period - gap, box.top, period):
+        lines.insert(pya.Box(box.left, y, box.right, y + gap))
+    return lines
+
+
+def opened(region):
+    return region.sized(-um(0.5)).sized(um(0.5))
+
+
+for number, layer in [(2, 10), (3, 30), (4, 50), (5, 67)]:
+    static = frame + keepout + pad_area
+    if number <= 4:
+        static += macro_area
+    static = static.dup()
+    static.merged_semantics = True
+    static.merge()
+    indexes = [index for index in (layout.find_layer(layer, datatype) for datatype in (0, 2, 22, 23))
+               if index is not None]
+    pieces_kept = unmerged(pya.Region())
+    dropped = 0
+    for x in range(inner.left, inner.right, strip_tile):
+        for y in range(inner.bottom, inner.top, strip_tile):
+            box = pya.Box(x, y, min(x + strip_tile, inner.right), min(y + strip_tile, inner.top))
+            taken = unmerged(pya.Region())
+            for index in indexes:
+                shapes = top.begin_shapes_rec_overlapping(index, box.enlarged(um(1.0), um(1.0)))
+                shapes.unselect_cells(skip)
+                taken.insert(shapes)
+            wanted = target * box.area() - (taken & pya.Region(box)).area()
+            if wanted <= 0:
+                continue
+            free = pya.Region(box.enlarged(-gap // 2, -gap // 2)) - static - taken.sized(gap)
+            if free.is_empty():
+                continue
+            pieces = opened(opened(free) - grid_lines(box))
+            bad = pieces.space_check(gap).polygons() + pieces.width_check(um(1.0)).polygons()
+            kept = pieces.not_interacting(bad)
+            dropped += pieces.count() - kept.count()
+            for piece in kept.each():
+                if wanted <= 0:
+                    break
+                pieces_kept.insert(piece)
+                wanted -= piece.area()
+    top.shapes(layout.layer(layer, 22)).insert(pieces_kept)
+    log(f"Metal{number} fill between wires: {pieces_kept.count()} pieces, "
+        f"{pieces_kept.area() * layout.dbu ** 2 / 1e6:.3f} mm2; {dropped} pieces dropped")
+
 # Metal1 in the filler cells
 # A window that holds the keep-out, which takes no Metal1, stays under the
 # 25% of M1Fil.h unless the rows carry more Metal1. A standard-cell filler
