@@ -20,7 +20,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 MODES := func shift capture mbist
 
 .PHONY: synth constraints floorplan grid place cts test_hold global_route route_prep route \
-  eco check-floorplan image \
+  eco eco-trial check-floorplan image \
   congestion ports clean-flow FORCE
 synth: $(BUILD)/1_synth.v
 constraints: $(foreach mode,$(MODES),$(BUILD)/constraints_$(mode).checked)
@@ -33,6 +33,8 @@ global_route: $(BUILD)/5_1_global_route.odb
 route_prep: $(BUILD)/5_2_route_prep.odb
 route: $(BUILD)/5_3_route.spef
 eco: $(BUILD)/5_5_eco.spef
+# A third ECO round, as a trial: make gds ROUTED=$(BUILD)/5_6_eco.odb takes it on.
+eco-trial: $(BUILD)/5_6_eco.spef
 
 $(LOGS):
 	mkdir -p $@
@@ -70,6 +72,8 @@ $(eval $(call stamp,5_4_eco,flow/5_4_eco.tcl $(SETUP) flow/lodestar/route.tcl fl
   $(CONSTRAINTS) $(BUILD)/5_3_route.odb $(BUILD)/5_3_route.spef))
 $(eval $(call stamp,5_5_eco,flow/5_5_eco.tcl $(SETUP) flow/lodestar/route.tcl \
   $(CONSTRAINTS) $(BUILD)/5_4_eco.odb $(BUILD)/5_4_eco.spef))
+$(eval $(call stamp,5_6_eco,flow/5_6_eco.tcl $(SETUP) flow/lodestar/route.tcl \
+  $(CONSTRAINTS) $(BUILD)/5_5_eco.odb $(BUILD)/5_5_eco.spef))
 
 # Stages
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.inputs
@@ -100,6 +104,7 @@ endef
 $(eval $(call routed_parasitics,5_3_route))
 $(eval $(call routed_parasitics,5_4_eco))
 $(eval $(call routed_parasitics,5_5_eco))
+$(eval $(call routed_parasitics,5_6_eco))
 
 # Checks and pictures
 check-floorplan: $(BUILD)/3_place.odb

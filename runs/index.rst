@@ -278,6 +278,20 @@ corners. Ideal clocks before the clock tree, propagated after it.
      - 0
      - 0 router violations; LVS pass; drc not finished
      - 1,514,893
+   * - ``second_eco``, second ECO round
+     - ECO, separate extraction
+     - +0.144 / 0
+     - +0.049
+     - 0
+     - 0 router violations; 0 antenna violations
+     - 1,516,436
+   * - ``second_eco``, sign-off run
+     - GDS with the new fill, whole signoff run (extra front-end deck unfinished)
+     - -0.320 / -1.3
+     - passes in every mode and corner
+     - 0
+     - 0 router violations; LVS pass; every drc deck but the extra front-end one clean
+     - 1,516,436
 
 ``flow_checks.rst`` records the flow's own checks on bad inputs, and
 ``channel_count.rst`` the choice of 48 channels. The first, second and

@@ -20,29 +20,27 @@ recorded in [runs/](runs/index.rst).
 The design is **not signed off**. The RTL is frozen, and the flow runs
 from RTL to a routed and repaired database, GDS with seal ring and fill,
 and a whole sign-off run; CI runs the flow through placement. The latest
-full run is the third route (`runs/third_route.rst`): no router violation
-and no antenna violation after its ECO, the first ECO to run on a routed
-database. The whole `signoff run` on its GDS passed every check but four,
-each listed in `signoff/pending` with its figure and cause (antenna, sdc
-and ir failed only on stale pending rows of the second route, since
-removed): slack (setup
--0.95 ns at slow on 30 endpoints; hold -0.13 ns at fast on 19), electrical
-(slew on 34 pins and capacitance on 14, most on two weak fanout buffers
-that the ECO inserted), clocks (port register skew of 1.73 ns against
+full run is the third route with its second ECO round
+(`runs/second_eco.rst`, after `runs/third_route.rst`): no router violation
+and no antenna violation. The whole `signoff run` on its GDS passed every
+check but four, each listed in `signoff/pending` with its figure and
+cause: slack (setup -0.32 ns at slow on 11 endpoints; hold passes in every
+mode and corner), electrical (slew on 14 pins and capacitance on 9 at
+slow: two weak gates' long nets, SRAM inputs, three buf_1 fanout buffers
+and 2P SRAM outputs), clocks (port register skew of 1.74 ns against
 1.2 ns in the two scan modes) and routing (the bond pads' ports on
-TopMetal2, which the Metal5 limit does not allow for). LVS passed. The
-run's drc step had not finished when this was written, so DRC is not yet
-judged on this GDS, and `runs/signoff.csv` (written at the end of a
-recorded run) does not exist yet.
+TopMetal2, which the Metal5 limit does not allow for). LVS passed.
+The run's drc step was still in its last deck (the extra front-end rules) when
+this was written; every other deck found no counted marker, and
+`runs/signoff.csv` (written at the end of a recorded run) does not exist yet.
 
-Against the second route, the ECO cleared the antennas, the port budgets
-now pass signoff sdc, and a new step of the ECO, which copies clock leaf
-buffers where far clock pins see slow edges, brought clock-pin slew under
-its limit. The hold misses are at registers behind those copies, whose
-upstream wires the ECO's hold repair timed on placement estimates. The
-next work is a second ECO round on the ECO's own extraction, the clock
-split moved to the tree stage, and repair_design kept from counting
-antenna diodes as loads.
+Against the first ECO's run, the second ECO round, which reads the
+extraction of the first ECO's routes, cleared hold and took setup from
+-0.95 to -0.32 ns, and the metal fill between the wires cleared the
+density rules that the first run's drc had found (Metal2 at 28.8% of the
+die against 35%, 800 um windows under 25%). A third ECO round with slew
+and capacitance margins and a 0.8 ns setup margin is a trial stage
+(`make eco-trial`), not yet part of the flow.
 
 The channel count was set from the first synthesis, as the specification
 asks. At 63 channels the netlist synthesized to about 56,000 logic cells and
@@ -66,24 +64,24 @@ Slow corner (1.08 V, 125 C) with 5% derates unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.573 ns | setup WNS -0.946 ns (30 endpoints, TNS -10.0 ns) in func and mbist, after the ECO | signoff slack, `runs/third_route.rst`, RTL d435bf0, flow b4d0bd9 |
+| Core clock | 8.573 ns | setup WNS -0.320 ns (11 endpoints, 1.303 ns in all) in func and mbist, after the second ECO | signoff slack, `runs/second_eco.rst`, RTL d435bf0, flow ace4ea2 |
 | Setup uncertainty | 0.26 ns | applied in every mode; signoff sdc passes | same run |
-| Hold uncertainty | 50 ps | applied; hold WNS -0.128 ns at fast, -0.087 ns at typical, -0.026 ns at slow in every mode (19, 9 and 1 endpoints) | same run |
+| Hold uncertainty | 50 ps | applied; hold passes in every mode and corner | same run |
 | Line receive input delay | 5.8 ns | constrained from the clock pin; signoff sdc and slack pass on every lrx port | same run |
 | Line transmit output delay | 5.1 ns | constrained against the forwarded ltx_clk; no ltx port among signoff's slack misses | same run |
 | Tributary input and output delay | 24 ns and 26 ns | constrained from the clock pin; signoff sdc passes, no trib port among the slack misses | same run |
-| Clock-pin slew | 150 ps at typical | passes since the ECO's clock split (the second route had 287 pins over, up to 341 ps) | signoff clocks, same run |
-| Port register skew | signoff's clocks bar | 1.730 ns against 1.2 ns in shift and capture (99 of 12,923 registers); func and mbist pass | same run |
+| Clock-pin slew | 150 ps at typical | passes since the first ECO's clock split (the second route had 287 pins over, up to 341 ps) | signoff clocks, same run |
+| Port register skew | signoff's clocks bar | 1.742 ns at slow and 1.207 ns at typical against 1.2 ns in shift and capture (99 and 2 of 12,923 registers); func and mbist pass | same run |
 | Clock spread per clock | (reported) | core_clk 2.384 to 4.154 ns at slow (SRAM pins 2.384 to 2.540), lrx_clk 2.017 to 2.445, trib_clk 1.872 to 2.235, tck 1.470 to 1.657; placement estimates | `make clock-report`, same database |
 | Full rate, both directions | 100% | full_rate_pct 100.0; the twelve runs also pass in gate simulation of the final netlist | signoff bench and gatesim, same run |
 | Line and branch coverage | 90% | coverage passes at the frozen RTL (97.9% of lines, 95.8% of branches at commit 0f4d120) | signoff coverage, same run |
-| Scan | 8 chains | 8 chains of 1,625 to 1,627 flops (13,012 scan flops); shift simulation of the final netlist passes on all 8 chains | `scripts/scan_shift.sh`, same database |
+| Scan | 8 chains | 8 chains of 1,625 to 1,627 flops (13,013 scan flops); shift simulation of the final netlist passes on all 8 chains | `scripts/scan_shift.sh`, same database |
 | Static IR drop per rail | 1.6% at workload power | 0.30% on VDD and 0.39% on VSS (the ir step's logs); signoff ir passes | signoff ir, same run |
 | Current density | 70% of DC limit | worst Metal1 rail segment at 40.9% and worst via (TopVia1) at 4.6% of the 70% limit, with currents times 1.25 | `make current-density` on that run |
-| DRC and LVS | clean | LVS passes; DRC not finished when the record was written | signoff lvs and drc, same run |
+| DRC and LVS | clean | LVS passes; DRC: the density, main and five of the six extra decks clean (Pad.fR at the kit's bond pads noted, not counted), the extra front-end deck not finished when this was written | signoff lvs and drc, same run |
 | Antennas | ratio 200 | no net over the ratio | signoff antenna, same run |
-| Router violations | 0 | 0 after 22 passes, and 0 after the ECO's route and its antenna round | `runs/third_route.rst`, RTL d435bf0, flow b4d0bd9 |
-| Placed cells | 32,000 (estimate) | 66,458 at placement, 73,655 after the tree, repairs and ECO (16,571 buffers), 1,514,893 um2; utilization 60.90% | `runs/third_route.rst`, RTL d435bf0, flow b4d0bd9, `make utilization` |
+| Router violations | 0 | 0 after 22 passes, and 0 after each ECO's route and antenna rounds | `runs/third_route.rst`, `runs/second_eco.rst` |
+| Placed cells | 32,000 (estimate) | 66,458 at placement, 73,729 after the tree, repairs and two ECO rounds (16,594 buffers), 1,516,436 um2; utilization 60.95% | `runs/second_eco.rst`, RTL d435bf0, flow ace4ea2, `make utilization` |
 
 ## Building and testing
 
