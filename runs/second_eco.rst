@@ -140,11 +140,15 @@ macros,
 gatesim, ir,
 rtl, mutants
 lvs            pass (27 items; SRAMs, pads and I/O fillers as black boxes)
-drc            density, the main deck (front and back end), wells and
-               extra decks 1 to 5: no counted marker (866 Pad.fR markers at
-               the kit's bond pads, noted and not counted); extra deck 0
-               (front-end rules) still running 95 minutes after its start
-               when this was written
+drc            every rule passes: the density deck, the kit's main deck
+               (front and back end), the wells and the six extra decks left
+               no counted marker (866 Pad.fR markers where the kit's bond
+               pads meet its I/O cells are noted and not counted); failed
+               only on the stale pending row for drc, since removed. The
+               step ended 9,258 s into the run; its extra front-end deck
+               ran single-threaded for 2 hours 15 minutes
+record         runs/signoff.csv written with 14 figures; failed only on
+               the stale pending row for the record, since removed
 routing        no router violation, open or short; 65 nets above Metal5,
                the ports on the bond pads (TopMetal2)
 slack          setup -0.320 ns at slow in func and mbist (11 of 27,486
@@ -159,6 +163,15 @@ clocks         clock-pin slew at typical passes; port_skew in shift and
                1.2 ns (99 and 2 of 12,923 port registers, latest
                config_port queue_entries[14].data[21])
 =============  ==============================================================
+
+The run ended at 07:23 UTC with SIGNOFF FAIL, on drc and record alone,
+whose pending rows had nothing left under them; with those rows removed,
+every failing check is on the pending list. Recorded figures
+(``runs/signoff.csv``): setup slack -0.320 ns, hold slack +0.040 ns,
+power 83.59 mW (typical, func, the workload run; internal 59.40, switching
+24.17, leakage 0.02 mW; clock tree 32.72 mW, pads 14.22 mW, SRAMs
+1.17 mW), cell area 1,518,190 um2, wire length 5.746 m, full_rate_pct
+100, 161,744 timed endpoints.
 
 Against the first ECO's run: setup from -0.946 ns (30 endpoints) to
 -0.320 ns (11), hold from -0.128 ns to passing, slew pins from 34 to 14,
