@@ -292,6 +292,13 @@ corners. Ideal clocks before the clock tree, propagated after it.
      - 0
      - 0 router violations; DRC and LVS pass
      - 1,516,436
+   * - ``second_eco``, third ECO round (trial)
+     - ECO, separate extraction
+     - +0.520 / 0
+     - +0.023
+     - 0
+     - 0 router violations; 0 antenna violations
+     - 1,517,807
 
 ``signoff.csv`` holds the figures of the last recorded whole sign-off run,
 written by ``signoff run --record`` (the second ECO's run).

@@ -173,6 +173,21 @@ power 83.59 mW (typical, func, the workload run; internal 59.40, switching
 1.17 mW), cell area 1,518,190 um2, wire length 5.746 m, full_rate_pct
 100, 161,744 timed endpoints.
 
+Worst register setup and hold slack (ns) per mode and corner, from the
+run's report.json:
+
+=======  ==========  ==========  ==========  ==========  ==========  ==========
+Mode     Setup slow  Setup typ   Setup fast  Hold slow   Hold typ    Hold fast
+=======  ==========  ==========  ==========  ==========  ==========  ==========
+func     -0.320      +3.085      +4.931      +0.161      +0.092      +0.040
+shift    +17.528     +18.316     +18.799     +0.161      +0.092      +0.040
+capture  +17.528     +18.316     +18.799     +0.161      +0.092      +0.040
+mbist    -0.320      +3.085      +4.931      +0.161      +0.092      +0.040
+=======  ==========  ==========  ==========  ==========  ==========  ==========
+
+Output setup at slow is +0.328 ns (ltx_data[15]) in func and mbist;
+recovery, removal, output hold and pulse width pass everywhere.
+
 Against the first ECO's run: setup from -0.946 ns (30 endpoints) to
 -0.320 ns (11), hold from -0.128 ns to passing, slew pins from 34 to 14,
 capacitance pins from 14 to 9 at slow.
@@ -200,7 +215,9 @@ limit (worst Metal1 rail segment at 40.9% of the 70% limit, worst via
 TopVia1 at 4.6%, currents times 1.25); ``make clock-report`` on placement
 estimates read core_clk arrivals of 2.384 to 4.154 ns at slow (SRAM pins
 2.384 to 2.540 ns) and 1.266 to 2.311 ns at fast; ``make utilization``
-read 60.95% (73,729 cells, 1,516,436 um2, 3,408 clock buffers).
+read 60.95% (73,729 cells, 1,516,436 um2, 3,408 clock buffers); ``make
+handoff`` wrote the GDS, LEF, netlists, pad order, SDC per mode and
+Liberty and SPEF per corner from the same database in 8 minutes.
 
 Third ECO round (trial)
 -----------------------
@@ -221,6 +238,21 @@ violating pins is read once and the first buffer moved the driver onto a
 new net (the two stand in series: a weakness of the step); setup repair
 took 417 endpoints under the margin to +0.800 ns on estimates (111 cells
 resized, 12 buffers), hold repair needed 1 buffer, 2 pins were still over
-a limit at slow without the margins, and 34 cells were added in all. Its
-detailed route and antenna rounds were still running when this was
-written.
+a limit at slow without the margins, and 34 cells were added in all
+(250 nets' wires taken out). Detailed route ended with 0 violations;
+antenna round 1 found 8 nets (18 diodes), round 2 one net (1 diode) and
+round 3 none. The stage took 2 hours 40 minutes at 5 threads beside the
+sign-off run. Its separate extraction and report read:
+
+=====================================  ==========  ==========  =========  =========  ===========
+Stage                                  Setup WNS   Setup TNS   Hold WNS   Cells      Area (um2)
+=====================================  ==========  ==========  =========  =========  ===========
+second ECO, extracted                  +0.144      0           +0.049     73,729     1,516,436
+third ECO (trial), extracted           +0.520      0           +0.023     73,763     1,517,807
+=====================================  ==========  ==========  =========  =========  ===========
+
+If sign-off again reads setup about 0.46 ns worse than this extraction,
+the trial would meet setup by some 0.06 ns; hold lost 26 ps of its
+margin. Neither this nor the electrical misses have been judged by
+sign-off on this database: no GDS or sign-off run of it had been made
+when this was written, and the final stage still reads the second ECO.
