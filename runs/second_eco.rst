@@ -251,8 +251,22 @@ second ECO, extracted                  +0.144      0           +0.049     73,729
 third ECO (trial), extracted           +0.520      0           +0.023     73,763     1,517,807
 =====================================  ==========  ==========  =========  =========  ===========
 
-If sign-off again reads setup about 0.46 ns worse than this extraction,
-the trial would meet setup by some 0.06 ns; hold lost 26 ps of its
-margin. Neither this nor the electrical misses have been judged by
-sign-off on this database: no GDS or sign-off run of it had been made
-when this was written, and the final stage still reads the second ECO.
+``make gds ROUTED=build/lodestar/5_6_eco.odb`` then wrote a GDS of the
+trial (7 minutes), and ``signoff run signoff/lodestar.toml --only
+slack,electrical,clocks --out build/signoff-trial -j 6`` judged it (no
+record; the other checks were not run on it):
+
+- slack: setup passes in every mode and corner, worst +0.062 ns at slow
+  in func and mbist (justification sample_channel[5] to filter_fill[6]);
+  hold passes, worst +0.015 ns at fast, +0.037 ns at typical, +0.103 ns at
+  slow (deframer store_data[29] to egress_store_odd A_DIN[13]). The check
+  failed only on the pending row for slack, which has nothing under it on
+  this database.
+- electrical: no slew pin over; capacitance over on 3 pins at slow in every
+  mode (fanout1040/X, 310 fF against 300; B_DOUT[2] of ingress_store_even
+  and B_DOUT[0] of egress_store_even, 66.3 and 66.0 fF against 64).
+- clocks: port_skew in shift and capture 1.753 ns at slow and 1.215 ns at
+  typical against 1.2 ns (101 and 2 registers); the rest passes.
+
+The final stage still reads the second ECO, since no whole sign-off run
+of the trial has been made: adopting it needs one, with --record.

@@ -44,7 +44,10 @@ density rules that the first run's drc had found (Metal2 at 28.8% of the
 die against 35%, 800 um windows under 25%). A third ECO round with slew
 and capacitance margins and a 0.8 ns setup margin is a trial stage
 (`make eco-trial`), not yet part of the flow: on the flow's own extraction
-it read setup +0.52 ns and hold +0.02 ns, and sign-off has not judged it.
+it read setup +0.52 ns and hold +0.02 ns, and a sign-off run of its
+slack, electrical and clocks checks alone found setup and hold met in
+every mode and corner (+0.062 and +0.015 ns), no slew pin over, 3
+capacitance pins over and the same port register skew.
 
 The channel count was set from the first synthesis, as the specification
 asks. At 63 channels the netlist synthesized to about 56,000 logic cells and
