@@ -81,3 +81,8 @@ driver = "sg13g2_buf_4"
 [[goal]]
 figure = "bench_full_rate_pct"
 min = 100
+
+# frozen outline: 2,753 um square die around a 1,992 um square core at 52% starting utilization less the keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 7579009
