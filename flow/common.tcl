@@ -17,9 +17,83 @@ proc read_kit {} {
   }
 }
 
+# Sign-off times the slow corner with maximum RC and the fast corner with
+# minimum RC: the kit's nominal extraction with capacitance scaled by 1.12
+# and 0.88, resistance as extracted, and cut resistance from the technology
+# LEF. Every estimate of the flow takes the same corners, so the platform's
+# layer values are set once per corner with their capacitance scaled, and
+# its via values, ten times under the LEF's, are replaced by the LEF's.
+set corner_capacitance_scale {slow 1.12 fast 0.88}
+
 proc set_layer_parasitics {} {
-  global platform_dir
-  source $platform_dir/setRC.tcl
+  global platform_dir corner_capacitance_scale
+  rename ::set_layer_rc ::platform_set_layer_rc
+  rename ::set_wire_rc ::platform_set_wire_rc
+  proc ::set_layer_rc {args} {
+    if {[dict exists $args -via]} return
+    corner_rc ::platform_set_layer_rc $args
+  }
+  proc ::set_wire_rc {args} { corner_rc ::platform_set_wire_rc $args }
+  set failed [catch {source $platform_dir/setRC.tcl} message options]
+  rename ::set_layer_rc {}
+  rename ::set_wire_rc {}
+  rename ::platform_set_layer_rc ::set_layer_rc
+  rename ::platform_set_wire_rc ::set_wire_rc
+  if {$failed} { return -options $options $message }
+
+  set technology [ord::get_db_tech]
+  foreach layer [$technology getLayers] {
+    if {[$layer getType] ne "CUT" || [$layer getResistance] <= 0} continue
+    foreach corner [dict keys $corner_capacitance_scale] {
+      set_layer_rc -via [$layer getName] -resistance [expr {[$layer getResistance] / 1000.0}] \
+        -corner $corner
+    }
+  }
+}
+
+proc corner_rc {command arguments} {
+  global corner_capacitance_scale
+  dict for {corner scale} $corner_capacitance_scale {
+    set scaled {}
+    for {set index 0} {$index < [llength $arguments]} {incr index} {
+      set word [lindex $arguments $index]
+      lappend scaled $word
+      if {$word eq "-capacitance"} {
+        lappend scaled [expr {[lindex $arguments [incr index]] * $scale}]
+      } elseif {[string index $word 0] eq "-" && $word ni {-clock -signal -data}} {
+        lappend scaled [lindex $arguments [incr index]]
+      }
+    }
+    $command {*}$scaled -corner $corner
+  }
+}
+
+# Writes each corner's copy of a nominal SPEF, with its capacitance unit
+# scaled as sign-off scales it
+proc write_corner_spefs {nominal base} {
+  global corner_capacitance_scale
+  dict for {corner scale} $corner_capacitance_scale {
+    set input [open $nominal]
+    set output [open ${base}_$corner.spef w]
+    set found 0
+    while {[gets $input line] >= 0} {
+      if {!$found && [regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+        set line "*C_UNIT [expr {$value * $scale}] $unit"
+        set found 1
+      }
+      puts $output $line
+    }
+    close $input
+    close $output
+    if {!$found} { error "$nominal has no *C_UNIT line" }
+  }
+}
+
+proc read_corner_spefs {base} {
+  global corner_capacitance_scale
+  foreach corner [dict keys $corner_capacitance_scale] {
+    read_spef -corner $corner ${base}_$corner.spef
+  }
 }
 
 # Object finders that fail when any of their patterns matches nothing, so

@@ -4,8 +4,6 @@ source flow/common.tcl
 set ::clock_tree_built 1
 load_stage $::env(ODB)
 exclude_forwarded_outputs
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(SPEF)
-}
+read_corner_spefs [file rootname $::env(SPEF)]
 report_figures $::env(STAGE)
 report_sram_paths $::env(STAGE)
