@@ -2,8 +2,12 @@
 source flow/common.tcl
 
 load_stage $build_dir/2_2_grid.odb
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use
 check_macros
+
+source flow/lodestar/sram_buffers.tcl
+buffer_sram_pins
+
 set_routing_layers -signal [join $router_layers -] -clock [join $router_layers -]
 dict for {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -12,7 +16,7 @@ dict for {layer adjustment} $layer_adjustment {
 exclude_forwarded_outputs
 
 # Global placement
-global_placement -density $place_density -timing_driven -skip_io
+global_placement -density $place_density -timing_driven -routability_driven -skip_io
 
 # Scan chains, stitched in the order of the placed flops
 source flow/lodestar/scan.tcl
@@ -28,7 +32,7 @@ estimate_parasitics -placement
 # reaches every flop and test_mode more than eight cells, so their case
 # analysis is lifted while they are buffered.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
@@ -37,10 +41,9 @@ repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 detailed_placement
 check_placement -verbose
 
-# Setup repair against ideal clocks, with a margin for the longer wires
-# that global route finds
+# Setup repair against ideal clocks
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.3 -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 remove_buffer_chains
 detailed_placement
 check_placement -verbose

@@ -8,7 +8,7 @@ source flow/common.tcl
 set ::clock_tree_built 1
 set flow_mode test
 load_stage $build_dir/4_cts.odb
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use
 set_routing_layers -signal [join $router_layers -] -clock [join $router_layers -]
 
 estimate_parasitics -placement

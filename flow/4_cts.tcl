@@ -2,7 +2,7 @@
 source flow/common.tcl
 
 load_stage $build_dir/3_place.odb
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use
 set_routing_layers -signal [join $router_layers -] -clock [join $router_layers -]
 dict for {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -19,7 +19,7 @@ exclude_forwarded_outputs
 estimate_parasitics -placement
 
 # Repair against the propagated clocks, setup first
-repair_timing -setup -setup_margin $cts_setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 remove_buffer_chains
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

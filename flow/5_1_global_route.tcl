@@ -4,7 +4,7 @@ source flow/common.tcl
 set ::clock_tree_built 1
 load_stage $build_dir/4_2_test_hold.odb
 exclude_forwarded_outputs
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use
 source flow/lodestar/route.tcl
 
 global_route -congestion_iterations 50 -verbose \
@@ -14,15 +14,12 @@ report_figures 5_1_global_route_before
 
 # Slew, capacitance, setup and hold repair against the routed clock and
 # data wires. In the second route, which repaired only hold here, the
-# routed nets came out up to 3x longer than placement had estimated: 185
-# pins over the slew limit and setup at -2.0 ns in sign-off, against -0.58
-# at this stage. Setup keeps a margin for the detours that detailed route
-# adds. With the global route's parasitics read back as SPEF, the resizer
-# estimates only the nets it changes (see route.tcl).
-set route_setup_margin 0.3
+# routed nets came out up to 3x longer than placement had estimated. With
+# the global route's parasitics read back as SPEF, the resizer estimates
+# only the nets it changes (see route.tcl).
 global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_pin_swap -verbose
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -verbose
 remove_buffer_chains
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

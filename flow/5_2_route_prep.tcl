@@ -4,7 +4,7 @@ source flow/common.tcl
 set ::clock_tree_built 1
 set flow_mode test
 load_stage $build_dir/5_1_global_route.odb
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use
 source flow/lodestar/route.tcl
 
 # The routes are not kept in the database, so they are made again.

@@ -4,13 +4,16 @@ source flow/common.tcl
 # Load one corner only: with both loaded, latencies mix the corners.
 set corner $::env(CORNER)
 set odb_file $::env(ODB)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : $flow_mode}]
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lef [macro_lefs] { read_lef $lef }
-foreach lib [liberty_files $corner] { read_liberty $lib }
+define_corners $corner
+foreach lib [liberty_files $corner] { read_liberty -corner $corner $lib }
 read_db $odb_file
 set ::clock_tree_built 1
-read_constraints $flow_mode
+read_constraints $mode
+set corner_capacitance_scale [dict create $corner [dict get $corner_capacitance_scale $corner]]
 set_layer_parasitics
 estimate_parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "-placement"}]
 
@@ -50,10 +53,12 @@ foreach pin [concat [all_registers -clock_pins] $macro_pins] {
 }
 set sinks [arrivals_by_clock [dict values $sink_pins]]
 set srams [arrivals_by_clock $macro_pins]
+foreach pin $macro_pins { dict unset sink_pins [get_full_name $pin] }
+set registers [arrivals_by_clock [dict values $sink_pins]]
 
 # Table
 set stage [file rootname [file tail $odb_file]]
-set lines [list "Clock arrival at the sinks of $stage, $corner corner (late arrival of the rising edge, ns)"]
+set lines [list "Clock arrival at the sinks of $stage, $corner corner, mode $mode (late arrival of the rising edge, ns)"]
 lappend lines [format "%-10s %-10s %7s %8s %8s %8s %8s" clock pins count min mean max skew]
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -63,7 +68,7 @@ foreach clock [all_clocks] {
     continue
   }
   if {[lindex [$clock waveform] 0] != 0} { error "clock $name does not rise at 0" }
-  foreach {kind table} [list "all sinks" $sinks "SRAM pins" $srams] {
+  foreach {kind table} [list "all sinks" $sinks "registers" $registers "SRAM pins" $srams] {
     if {![dict exists $table $name]} continue
     set values [lsort -real [dict get $table $name]]
     set minimum [lindex $values 0]
@@ -74,6 +79,7 @@ foreach clock [all_clocks] {
   }
 }
 set report $report_dir/${stage}_clocks_$corner.rpt
+if {$mode ne $flow_mode} { set report $report_dir/${stage}_clocks_${mode}_$corner.rpt }
 set stream [open $report w]
 puts $stream [join $lines "\n"]
 close $stream

@@ -66,12 +66,374 @@ proc move_clock_buffers_off_macros {} {
   puts "Clock buffers moved off macros to their loads' side: $moved"
 }
 
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc is_clock_buffer {inst} {
+  string match sg13g2_buf* [[$inst getMaster] getName]
+}
+
+proc is_clock_gate {inst} {
+  string match sg13g2_*lgcp* [[$inst getMaster] getName]
+}
+
+proc late_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
+}
+
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+
+proc new_clock_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# Register clock pins below a net. The tree builder can leave a buffer
+# with no output net, which is skipped.
+proc register_clock_pins {net {through_gates 0}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_clock_buffer $inst] || ($through_gates && [is_clock_gate $inst])} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend found {*}[register_clock_pins [$output getNet] $through_gates]
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![is_clock_gate $inst] && ![[$inst getMaster] isBlock]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc location_of {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc load_span {iterms} {
+  set xs [lsort -integer [lmap iterm $iterms { lindex [location_of $iterm] 0 }]]
+  set ys [lsort -integer [lmap iterm $iterms { lindex [location_of $iterm] 1 }]]
+  expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}
+}
+
+# Halves a group of pins at the median of its longer side until each part
+# spans at most the given length (width plus height)
+proc bisect_pins {iterms span} {
+  if {[llength $iterms] < 2 || [load_span $iterms] <= $span} { return [list $iterms] }
+  set xs [lsort -integer [lmap iterm $iterms { lindex [location_of $iterm] 0 }]]
+  set ys [lsort -integer [lmap iterm $iterms { lindex [location_of $iterm] 1 }]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $iterms { list $iterm [lindex [location_of $iterm] $axis] }]]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap pair [lrange $sorted 0 [expr {$half - 1}]] { lindex $pair 0 }]
+  set high [lmap pair [lrange $sorted $half end] { lindex $pair 0 }]
+  concat [bisect_pins $low $span] [bisect_pins $high $span]
+}
+
+# The tree builder clusters sinks by distance only on nets of a few hundred
+# sinks or more. Below that, as behind most clock gates, a leaf takes up to
+# eight sinks however far apart, and leaves spanning 550 to 850 um gave
+# 160 to 270 ps of clock slew at the typical corner. The sinks of such a
+# leaf are split into groups of at most the given span, and every group but
+# the one nearest the leaf buffer gets a buf_8 of its own, fed from the same
+# net and placed at the group's centre, so no level is added. Where the
+# parent net has no room left, the leaf stays as it is.
+proc split_wide_leaves {span} {
+  global split_count
+  if {![info exists split_count]} { set split_count 0 }
+  set block [ord::get_db_block]
+  set span [dbu $span]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || ![is_clock_buffer $inst]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} continue
+    set registers {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && ![is_clock_buffer [$iterm getInst]]} { lappend registers $iterm }
+    }
+    if {[llength $registers] < 2} continue
+    if {[load_span $registers] <= $span} continue
+    set input [[$inst findITerm A] getNet]
+    lassign [location_of [$inst findITerm A]] driver_x driver_y
+    set groups [bisect_pins $registers $span]
+    set distances [lmap group $groups {
+      set centre [group_centre $group]
+      expr {abs([lindex $centre 0] - $driver_x) + abs([lindex $centre 1] - $driver_y)}
+    }]
+    set nearest [lsearch -exact $distances [lindex [lsort -integer $distances] 0]]
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      if {$index == $nearest} continue
+      set group [lindex $groups $index]
+      if {[llength [$input getITerms]] > 8} break
+      lassign [group_centre $group] x y
+      incr count
+      set copy [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_split_[incr split_count]]
+      set net [odb::dbNet_create $block clkbuf_split_${split_count}_net]
+      $net setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm X] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+    }
+  }
+  puts "Leaf buffers copied to split wide leaves: $count"
+}
+
+proc group_centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [location_of $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
+# Pad net buffered at the pad and half way to the tree's roots
+proc buffer_clock_root {pad_name} {
+  set block [ord::get_db_block]
+  set pad [$block findInst $pad_name]
+  set net [[$pad findITerm p2c] getNet]
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $pad} continue
+    lappend loads $iterm
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set root_x [expr {$sum_x / [llength $loads]}]
+  set root_y [expr {$sum_y / [llength $loads]}]
+  set pad_box [$pad getBBox]
+  set core [$block getCoreArea]
+  set margin [dbu 10]
+  set pad_x [expr {min(max(([$pad_box xMin] + [$pad_box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set pad_y [expr {min(max(([$pad_box yMin] + [$pad_box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  foreach iterm $loads { $iterm disconnect }
+  set first [new_clock_buffer clkbuf_root_pad $pad_x $pad_y $net]
+  set second [new_clock_buffer clkbuf_root_mid [expr {($pad_x + $root_x) / 2}] \
+    [expr {($pad_y + $root_y) / 2}] $first]
+  foreach iterm $loads { $iterm connect $second }
+}
+
+# Output net of a tap buffer on a tree net that can take another load,
+# new or shared. A tap buffer sits by the net's driver, so that the tree's
+# own nets get no long stubs. It is shared only by pins of one kind within
+# the reach of all its loads, since SRAM clock pins and gates on one tap
+# net spanning 1,500 um gave 380 ps of slew.
+proc tap_output {net x y pin_x pin_y kind reach} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match clkbuf_tap_${kind}_* [$inst getName]]} continue
+    lassign [location_of $iterm] tap_x tap_y
+    if {abs($tap_x - $x) + abs($tap_y - $y) > [dbu 50]} continue
+    set output [[$inst findITerm X] getNet]
+    if {[llength [$output getITerms]] > 8} continue
+    set near 1
+    foreach load [$output getITerms] {
+      if {[$load isOutputSignal]} continue
+      lassign [location_of $load] load_x load_y
+      if {abs($load_x - $pin_x) + abs($load_y - $pin_y) > $reach} { set near 0 }
+    }
+    if {$near} { return $output }
+  }
+  if {[llength [$net getITerms]] > 8} { return "" }
+  global tap_count
+  new_clock_buffer clkbuf_tap_${kind}_[incr tap_count] $x $y $net
+}
+
+# Moves a clock pin up its branch to a tap buffer on a tree net. With rule
+# "nearest" the net whose arrival plus the tap buffer's delay comes nearest
+# to the wanted arrival is taken, with "early" the latest one that is not
+# later.
+proc advance_clock_pin {clock_pin wanted tap_delay rule} {
+  lassign [location_of $clock_pin] pin_x pin_y
+  set net [$clock_pin getNet]
+  set tap ""
+  set best ""
+  while {1} {
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    set upstream [clock_driver $net]
+    if {$upstream eq "" || ![is_clock_buffer [$upstream getInst]]} break
+    set error [expr {[late_arrival $upstream] + $tap_delay - $wanted}]
+    if {$rule eq "early"} {
+      if {$error <= 0} {
+        set tap $net
+        break
+      }
+      continue
+    }
+    if {$best eq "" || abs($error) < $best} {
+      set best [expr {abs($error)}]
+      set tap $net
+    }
+  }
+  if {$tap eq ""} { return 0 }
+
+  set kind [expr {[[[$clock_pin getInst] getMaster] isBlock] ? "sram" : "gate"}]
+  set reach [dbu 400]
+  lassign [location_of [clock_driver $tap]] x y
+  set output [tap_output $tap $x $y $pin_x $pin_y $kind $reach]
+  if {$output eq ""} { return 0 }
+  $clock_pin disconnect
+  $clock_pin connect $output
+  return 1
+}
+
+# Tap buffers left without loads by a later move
+proc remove_idle_taps {} {
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match clkbuf_tap_* [$inst getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      if {[llength [$output getITerms]] > 1} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      set removed 1
+    }
+  }
+}
+
+# The tree builder hangs every clock gate on the macro tree at about the
+# arrival of the SRAMs, so a gate's registers come as late as its own
+# subtree is deep (764 registers of the MBIST engine under one gate took
+# eight more levels). Each gate whose registers arrive later than the free
+# registers' mean by more than the tolerance is moved up its branch.
+# The SRAMs are then moved up until they are clocked ahead of the earliest
+# register, which their input hold needs.
+proc balance_gated_branches {root_net tolerance tap_delay sram_lead rounds} {
+  global tap_count
+  set tap_count 0
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set target [mean [lmap iterm [register_clock_pins $root_net] { late_arrival $iterm }]]
+
+  # The tap delays are estimates, so a second round moves what is still late
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set gates 0
+    foreach gate [$block getInsts] {
+      if {![is_clock_gate $gate]} continue
+      set pins [register_clock_pins [[$gate findITerm GCLK] getNet]]
+      if {![llength $pins]} continue
+      set excess [expr {[mean [lmap iterm $pins { late_arrival $iterm }]] - $target}]
+      if {$excess < $tolerance} continue
+      set clock_pin [$gate findITerm CLK]
+      incr gates [advance_clock_pin $clock_pin [expr {[late_arrival $clock_pin] - $excess}] $tap_delay nearest]
+    }
+
+    # In the test modes each of the other clocks' trees hangs on a mux
+    # whose second input is a core_clk leaf. That input is placed so that
+    # the branch, timed through its own clock here, lands on the target too.
+    set muxes 0
+    foreach mux [$block getInsts] {
+      if {![string match sg13g2_mux2* [[$mux getMaster] getName]]} continue
+      set output [[$mux findITerm X] getNet]
+      if {$output eq "NULL"} continue
+      set pins [register_clock_pins $output]
+      if {![llength $pins]} continue
+      set test_input ""
+      set own_input ""
+      foreach name {A0 A1} {
+        set iterm [$mux findITerm $name]
+        set driver [clock_driver [$iterm getNet]]
+        if {$driver ne "" && [string match clkbuf* [[$driver getInst] getName]]} {
+          set test_input $iterm
+        } else {
+          set own_input $iterm
+        }
+      }
+      if {$test_input eq "" || $own_input eq ""} continue
+      set branch [expr {[mean [lmap iterm $pins { late_arrival $iterm }]] - [late_arrival $own_input]}]
+      set excess [expr {[late_arrival $test_input] + $branch - $target}]
+      if {$excess < $tolerance} continue
+      incr muxes [advance_clock_pin $test_input [expr {[late_arrival $test_input] - $excess}] $tap_delay nearest]
+    }
+    remove_idle_taps
+    estimate_parasitics -placement
+    puts [format "Round %d: %d clock gates and %d test clock muxes moved up the tree (target %.3f ns)" \
+      $round $gates $muxes $target]
+  }
+
+  # The earliest register counts the other clocks' registers as the test
+  # modes clock them, through the mux's core_clk input.
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set earliest [lindex [lsort -real [lmap iterm [register_clock_pins $root_net 1] { late_arrival $iterm }]] 0]
+    foreach mux [$block getInsts] {
+      if {![string match sg13g2_mux2* [[$mux getMaster] getName]]} continue
+      set output [[$mux findITerm X] getNet]
+      if {$output eq "NULL"} continue
+      set pins [register_clock_pins $output]
+      if {![llength $pins]} continue
+      foreach name {A0 A1} other {A1 A0} {
+        set iterm [$mux findITerm $name]
+        set driver [clock_driver [$iterm getNet]]
+        if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+        set first [lindex [lsort -real [lmap pin $pins { late_arrival $pin }]] 0]
+        set test [expr {[late_arrival $iterm] + $first - [late_arrival [$mux findITerm $other]]}]
+        set earliest [expr {min($earliest, $test)}]
+      }
+    }
+    set wanted [expr {$earliest - $sram_lead}]
+    set moved 0
+    set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
+    foreach pin [get_pins -of_objects $macros -filter "is_clock"] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set driver [clock_driver [$iterm getNet]]
+      if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} continue
+      if {[late_arrival $iterm] <= $wanted} continue
+      incr moved [advance_clock_pin $iterm $wanted $tap_delay early]
+    }
+    remove_idle_taps
+    estimate_parasitics -placement
+    puts [format "Round %d: %d SRAM clock pins moved up the tree (earliest register %.3f ns)" \
+      $round $moved $earliest]
+  }
+  unset_propagated_clock [all_clocks]
+}
+
 # The kit's Liberty allows a fanout of 8 on every net, the clock nets
-# included, so leaf clusters hold at most 8 sinks. The trunk is buffered
-# every 200 um, since at 100 um the first tree took 4,512 buf_16 cells for
-# 14,000 sinks.
+# included, so leaf clusters hold at most 8 sinks. Trunk buffers stand
+# 400 um apart. At 200 um the register tree took 12 levels and its
+# registers reached 3.3 ns at the slow corner. 600 um spread the free
+# registers wider and 800 um was slower.
 clock_tree_synthesis -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
-  -distance_between_buffers 200 -obstruction_aware
+  -distance_between_buffers 400
 repair_clock_nets
+split_wide_leaves 300
+
+# The pad drove 1,000 um of wire to the roots, which took 0.73 ns with a
+# 0.96 ns slew at the root buffers.
+buffer_clock_root pad_core_clk
+
+# Gates more than 0.15 ns late move, a tap buffer is counted as 0.2 ns, and
+# the SRAMs lead the earliest register by 0.2 ns.
+balance_gated_branches [[[[ord::get_db_block] findInst pad_core_clk] findITerm p2c] getNet] 0.15 0.2 0.2 2
 move_clock_buffers_off_macros

@@ -96,14 +96,18 @@ set ring_channel 60.0
 # the target now sits at the final fill.
 set place_density 0.50
 
-# Repair margins. Global route reads core_clk setup 0.9 to 1.1 ns worse
-# than the clock tree stage's placement estimate (from +0.20 to -0.92 ns in
-# the run at density 0.50), mostly on the justification filter's long
-# paths, so the tree stage repairs with a margin of 1 ns, and what is left
-# goes to the ECO on the routed database.
-set cts_setup_margin 1.0
-set hold_margin 0.05
-set test_hold_margin 0.05
+# Repair settings. Every timing step estimates sign-off's own corners
+# (common.tcl), so the margins only cover what a later stage adds: setup
+# 0.1 ns and hold 0.03 ns. Slew and capacitance keep 20% in hand for the
+# detours of detailed routing. A buf_1 drives no net that repair makes,
+# since two such fanout buffers broke the slew and capacitance limits at
+# sign-off.
+set setup_margin 0.1
+set hold_margin 0.03
+set test_hold_margin 0.03
+set repair_slew_margin 20
+set repair_cap_margin 20
+set repair_dont_use [concat $dont_use_cells sg13g2_buf_1]
 
 # Routing: signals on Metal1 to Metal5, with Metal1 for pin access only.
 # Vertical traffic crosses the SRAM rows only in their gaps, on Metal2 and
