@@ -40,8 +40,8 @@ lassign [box_of [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 set joint_width [dbu 10.0]
 set joint_clearance [dbu 3.0]
 set pin_margin [dbu 7.5]
-set ring_inner [dbu 20.0]
-set ring_middle [dbu 25.0]
+set vdd_ring_inner [dbu 20.0]
+set vdd_ring_middle [dbu 25.0]
 set pin_reach [dbu 30.0]
 
 proc joint_via {name rows columns} {
@@ -68,19 +68,27 @@ proc joint_via {name rows columns} {
 set side_via [joint_via vdd_pad_joint 5 5]
 
 # The joint's place along the pad: the widest stretch of the pad's pin that
-# no VSS shape on TopMetal2 crosses between the ring and the pad.
-proc joint_span {corridor along} {
-  global block joint_width joint_clearance pin_margin top_metal2
+# no shape of the given nets on the joint's layer crosses between the ring
+# and the pad.
+proc joint_span {corridor along layer nets width} {
+  global block joint_clearance pin_margin
   lassign $corridor x0 y0 x1 y1
   set low [expr {$along eq "x" ? $x0 : $y0}]
   set high [expr {$along eq "x" ? $x1 : $y1}]
   set taken {}
-  foreach swire [[$block findNet VSS] getSWires] {
-    foreach wire [$swire getWires] {
-      set layer [expr {[$wire isVia] ? [[$wire getBlockVia] getTopLayer] : [$wire getTechLayer]}]
-      if {$layer ne $top_metal2 || ![overlap [box_of $wire] $corridor]} continue
-      lassign [box_of $wire] wx0 wy0 wx1 wy1
-      lappend taken [expr {$along eq "x" ? $wx0 : $wy0}] [expr {$along eq "x" ? $wx1 : $wy1}]
+  foreach net $nets {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} {
+          set via [$wire getBlockVia]
+          set layers [list [$via getBottomLayer] [$via getTopLayer]]
+        } else {
+          set layers [list [$wire getTechLayer]]
+        }
+        if {$layer ni $layers || ![overlap [box_of $wire] $corridor]} continue
+        lassign [box_of $wire] wx0 wy0 wx1 wy1
+        lappend taken [expr {$along eq "x" ? $wx0 : $wy0}] [expr {$along eq "x" ? $wx1 : $wy1}]
+      }
     }
   }
   set best {}
@@ -88,15 +96,16 @@ proc joint_span {corridor along} {
   foreach {taken_low taken_high} [concat [lsort -integer -stride 2 $taken] \
       [list [expr {$high - $pin_margin}] $high]] {
     set free_high [expr {$taken_low - $joint_clearance}]
-    if {$free_high - $start >= $joint_width &&
+    if {$free_high - $start >= $width &&
         ($best eq "" || $free_high - $start > [lindex $best 1] - [lindex $best 0])} {
       set best [list $start $free_high]
     }
     set start [expr {max($start, $taken_high + $joint_clearance)}]
   }
-  if {$best eq ""} { error "no room for a VDD joint between the ring and the pad at $corridor" }
-  set middle [expr {([lindex $best 0] + [lindex $best 1]) / 2}]
-  return [list [expr {$middle - $joint_width / 2}] [expr {$middle + $joint_width / 2}]]
+  if {$best eq ""} { error "no room for a joint on [$layer getName] between the ring and the pad at $corridor" }
+  # a 10 nm step keeps the strap and cut edges on the 5 nm grid
+  set middle [expr {([lindex $best 0] + [lindex $best 1]) / 20 * 10}]
+  return [list [expr {$middle - $width / 2}] [expr {$middle + $width / 2}]]
 }
 
 # Where the joint crosses a ring via that a VDD strap already has, that via
@@ -122,22 +131,69 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_IOPadVdd"} continue
   lassign [box_of [$inst getBBox]] x0 y0 x1 y1
   if {$y0 >= $core_y1} {
-    set reach [list [expr {$core_y1 + $ring_inner}] [expr {$y0 + $pin_reach}]]
-    lassign [joint_span [list $x0 [lindex $reach 0] $x1 [lindex $reach 1]] x] low high
+    set reach [list [expr {$core_y1 + $vdd_ring_inner}] [expr {$y0 + $pin_reach}]]
+    lassign [joint_span [list $x0 [lindex $reach 0] $x1 [lindex $reach 1]] x \
+      $top_metal2 VSS $joint_width] low high
     odb::dbSBox_create $joints $top_metal2 $low [lindex $reach 0] $high [lindex $reach 1] STRIPE
   } elseif {$y1 <= $core_y0} {
-    set reach [list [expr {$y1 - $pin_reach}] [expr {$core_y0 - $ring_inner}]]
-    lassign [joint_span [list $x0 [lindex $reach 0] $x1 [lindex $reach 1]] x] low high
+    set reach [list [expr {$y1 - $pin_reach}] [expr {$core_y0 - $vdd_ring_inner}]]
+    lassign [joint_span [list $x0 [lindex $reach 0] $x1 [lindex $reach 1]] x \
+      $top_metal2 VSS $joint_width] low high
     odb::dbSBox_create $joints $top_metal2 $low [lindex $reach 0] $high [lindex $reach 1] STRIPE
   } elseif {$x0 >= $core_x1} {
-    set reach [list [expr {$core_x1 + $ring_inner}] [expr {$x0 + $pin_reach}]]
-    lassign [joint_span [list [lindex $reach 0] $y0 [lindex $reach 1] $y1] y] low high
+    set reach [list [expr {$core_x1 + $vdd_ring_inner}] [expr {$x0 + $pin_reach}]]
+    lassign [joint_span [list [lindex $reach 0] $y0 [lindex $reach 1] $y1] y \
+      $top_metal2 VSS $joint_width] low high
     odb::dbSBox_create $joints $top_metal2 [lindex $reach 0] $low [lindex $reach 1] $high STRIPE
-    side_joint_via $joints [expr {$core_x1 + $ring_middle}] [expr {($low + $high) / 2}]
+    side_joint_via $joints [expr {$core_x1 + $vdd_ring_middle}] [expr {($low + $high) / 2}]
   } else {
-    set reach [list [expr {$x1 - $pin_reach}] [expr {$core_x0 - $ring_inner}]]
-    lassign [joint_span [list [lindex $reach 0] $y0 [lindex $reach 1] $y1] y] low high
+    set reach [list [expr {$x1 - $pin_reach}] [expr {$core_x0 - $vdd_ring_inner}]]
+    lassign [joint_span [list [lindex $reach 0] $y0 [lindex $reach 1] $y1] y \
+      $top_metal2 VSS $joint_width] low high
     odb::dbSBox_create $joints $top_metal2 [lindex $reach 0] $low [lindex $reach 1] $high STRIPE
-    side_joint_via $joints [expr {$core_x0 - $ring_middle}] [expr {($low + $high) / 2}]
+    side_joint_via $joints [expr {$core_x0 - $vdd_ring_middle}] [expr {($low + $high) / 2}]
   }
+}
+
+# Joints to the north and south VSS pads
+# There the VDD ring runs between the VSS ring and the pads, and pdngen
+# stops the VSS pad straps 2 um short of it, so these two pads would reach
+# the core only through the pad ring's own rails. A TopMetal1 strap runs
+# under the VDD ring from the pad's TopMetal1 vss rail to the VSS ring and
+# meets the ring through an array of TopVia2. It lands on the rail rather
+# than on the TopMetal2 pad strap because a VDD TopMetal1 strap of the core
+# passes under the south pad strap. At 20 um the two pads carry about as
+# much current as the VDD pads on the same sides, and the strap stays under
+# the 30 um at which TopMetal1 needs slits.
+set vss_ring_inner [dbu 6.0]
+set vss_ring_middle [dbu 11.0]
+set vss_joint_width [dbu 20.0]
+set vss_via [joint_via vss_pad_joint 5 10]
+set vss_joints [odb::dbSWire_create [$block findNet VSS] ROUTED]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_IOPadVss"} continue
+  lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+  set rails {}
+  foreach geometry [[$inst findITerm vss] getGeometries] {
+    lassign $geometry layer rect
+    if {$layer eq $top_metal1} { lappend rails [box_of $rect] }
+  }
+  if {$y0 >= $core_y1} {
+    set rail [lindex [lsort -integer -index 1 $rails] 0]
+    set ring_edge [expr {$core_y1 + $vss_ring_inner}]
+    set ring_y [expr {$core_y1 + $vss_ring_middle}]
+    lassign [joint_span [list $x0 $ring_edge $x1 $y0] x $top_metal1 {VDD VSS} \
+      $vss_joint_width] low high
+    odb::dbSBox_create $vss_joints $top_metal1 $low $ring_edge $high [lindex $rail 3] STRIPE
+  } elseif {$y1 <= $core_y0} {
+    set rail [lindex [lsort -integer -decreasing -index 3 $rails] 0]
+    set ring_edge [expr {$core_y0 - $vss_ring_inner}]
+    set ring_y [expr {$core_y0 - $vss_ring_middle}]
+    lassign [joint_span [list $x0 $y1 $x1 $ring_edge] x $top_metal1 {VDD VSS} \
+      $vss_joint_width] low high
+    odb::dbSBox_create $vss_joints $top_metal1 $low [lindex $rail 1] $high $ring_edge STRIPE
+  } else {
+    continue
+  }
+  odb::dbSBox_create $vss_joints $vss_via [expr {($low + $high) / 2}] $ring_y STRIPE
 }
