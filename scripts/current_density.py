@@ -15,6 +15,8 @@ LIMIT_FRACTION = 0.70
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 BUCKET_UM = 20.0
+VIA_REACH_UM = 5.0
+TECH_LEF = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/ihp-sg13g2/lef/sg13g2_tech.lef")
 
 
 class InputError(Exception):
@@ -381,15 +383,54 @@ def report(net_name, straps, vias, unplaced, order):
     return lines, over + len(unplaced)
 
 
+def read_tech(lef):
+    """Layer order and DC limits of the technology LEF."""
+    if not os.path.isfile(lef):
+        raise InputError(f"technology LEF {lef} is missing")
+    layers, limits = read_lef_limits(lef)
+    if not limits:
+        raise InputError(f"{lef} gives no DCCURRENTDENSITY")
+    return layers, limits
+
+
+def read_design(db_file, def_file, lef, cell_lefs=()):
+    database = odb.dbDatabase.create()
+    if db_file:
+        if not os.path.isfile(db_file):
+            raise InputError(f"database {db_file} is missing")
+        odb.read_db(database, db_file)
+    elif def_file:
+        if not os.path.isfile(def_file):
+            raise InputError(f"DEF {def_file} is missing")
+        odb.read_lef(database, lef)
+        for cell_lef in cell_lefs:
+            if not os.path.isfile(cell_lef):
+                raise InputError(f"cell LEF {cell_lef} is missing")
+            odb.read_lef(database, cell_lef)
+        odb.read_def(database.getTech(), def_file)
+    else:
+        raise InputError("give --db or --def")
+    if database.getChip() is None:
+        raise InputError("no design was read")
+    return database.getChip().getBlock()
+
+
+def judge_net(block, ir_folder, net_name, layers, limits, via_reach=VIA_REACH_UM):
+    segments = read_segments(os.path.join(ir_folder, f"{net_name}.current.csv"),
+                             {name for name, kind in layers})
+    geometry, pin_vias = load_geometry(block, net_name)
+    straps, vias, unplaced = check_net(segments, geometry, layers, limits, via_reach)
+    return segments, straps, vias, unplaced, pin_vias
+
+
 def main():
     parser = argparse.ArgumentParser(description="Supply current density check")
     parser.add_argument("--ir", required=True, help="folder holding NET.current.csv")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--db", help="database that the currents were computed on")
     parser.add_argument("--def", dest="def_file", help="DEF instead of a database")
-    parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", ""),
-                                                      "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
-    parser.add_argument("--via-reach", type=float, default=5.0,
+    parser.add_argument("--lef", default=TECH_LEF)
+    parser.add_argument("--via-reach", type=float, default=VIA_REACH_UM,
                         help="largest distance in um from a via segment to its via array")
     parser.add_argument("--report", help="copy of the report")
     args = parser.parse_args()
@@ -397,34 +438,14 @@ def main():
     try:
         if not 0 < args.via_reach <= BUCKET_UM:
             raise InputError(f"--via-reach must lie between 0 and {BUCKET_UM} um")
-        if not os.path.isfile(args.lef):
-            raise InputError(f"technology LEF {args.lef} is missing")
-        layers, limits = read_lef_limits(args.lef)
-        if not limits:
-            raise InputError(f"{args.lef} gives no DCCURRENTDENSITY")
-        database = odb.dbDatabase.create()
-        if args.db:
-            if not os.path.isfile(args.db):
-                raise InputError(f"database {args.db} is missing")
-            odb.read_db(database, args.db)
-        elif args.def_file:
-            if not os.path.isfile(args.def_file):
-                raise InputError(f"DEF {args.def_file} is missing")
-            odb.read_lef(database, args.lef)
-            odb.read_def(database.getTech(), args.def_file)
-        else:
-            raise InputError("give --db or --def")
-        if database.getChip() is None:
-            raise InputError("no design was read")
-        block = database.getChip().getBlock()
+        layers, limits = read_tech(args.lef)
+        block = read_design(args.db, args.def_file, args.lef)
 
         lines = []
         faults = 0
         for net_name in args.nets:
-            segments = read_segments(os.path.join(args.ir, f"{net_name}.current.csv"),
-                                     {name for name, kind in layers})
-            geometry, pin_vias = load_geometry(block, net_name)
-            straps, vias, unplaced = check_net(segments, geometry, layers, limits, args.via_reach)
+            segments, straps, vias, unplaced, pin_vias = judge_net(
+                block, args.ir, net_name, layers, limits, args.via_reach)
             net_lines, net_faults = report(net_name, straps, vias, unplaced,
                                            [name for name, kind in layers])
             lines += net_lines
@@ -443,4 +464,5 @@ def main():
     sys.exit(1 if faults else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()
