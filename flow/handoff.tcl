@@ -5,8 +5,8 @@ set session_start [clock milliseconds]
 set odb $::env(HANDOFF_ODB)
 set out_dir $::env(HANDOFF_DIR)
 set views $::env(VIEWS)
-if {$views ni {layout timing constraints}} {
-  error "VIEWS is '$views', not layout, timing or constraints"
+if {$views ni {layout constraints timing report}} {
+  error "VIEWS is '$views', not layout, constraints, timing or report"
 }
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "extract"}]
 if {$parasitics ni {extract placement global_routing}} {
@@ -21,6 +21,33 @@ proc timed {view script} {
   set start [clock milliseconds]
   uplevel 1 $script
   puts [format "view %s written in %.1f s" $view [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
+
+# Copy of a SPEF file with every capacitance scaled through the header's
+# C_UNIT, which must read 1 in the nominal file
+proc scale_spef {nominal spef scale} {
+  set input [open $nominal]
+  set output [open $spef w]
+  set scaled 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\*C_UNIT 1 (\S+)$} $line -> unit]} {
+      puts $output "*C_UNIT $scale $unit"
+      set scaled 1
+      break
+    }
+    if {[string match {\*C_UNIT*} $line] || [string match {\*NAME_MAP*} $line]} break
+    puts $output $line
+  }
+  if {!$scaled} {
+    close $input
+    close $output
+    file delete $spef
+    error "$nominal has no '*C_UNIT 1' line ahead of its body, so it was not scaled"
+  }
+  fcopy $input $output
+  close $input
+  close $output
+  puts "capacitance scale $scale"
 }
 
 # Only a detailed route gives parasitics fit to hand over. Nets that join
@@ -142,67 +169,119 @@ if {$views eq "layout"} {
   }
 }
 
+# Constraints of one mode, with the tree's clocks propagated. They name
+# ports and clocks only, so no parasitics are read.
+if {$views eq "constraints"} {
+  set mode $::env(MODE)
+  read_kit
+  read_layout
+  set ::clock_tree_built 1
+  read_constraints $mode
+  timed lodestar_$mode.sdc {
+    write_sdc -no_timestamp -digits 4 $out_dir/lodestar_$mode.sdc
+  }
+}
+
 # Parasitics and Liberty of one corner
 if {$views eq "timing"} {
   set corner $::env(CORNER)
   if {![dict exists $corner_suffix $corner]} { error "no corner named $corner" }
+  set libraries [liberty_files $corner]
   read_lef $tech_lef
   foreach lef $cell_lefs { read_lef $lef }
   foreach lef [macro_lefs] { read_lef $lef }
-  foreach lib [liberty_files $corner] { read_liberty $lib }
+  foreach lib $libraries { read_liberty $lib }
   read_layout
 
-  # The extraction rules hold one nominal RC corner, so the three SPEF
-  # files are the same extraction written in each corner's session.
+  # The kit's rules hold one nominal RC corner. As in sign-off, the nominal
+  # extraction is written once and the slow and fast files scale every
+  # capacitance through the header's C_UNIT, with resistance unchanged.
+  set cap_scale [dict get {slow 1.12 typical 1 fast 0.88} $corner]
   set spef $out_dir/lodestar_$corner.spef
+  set nominal $spef.nominal
   timed lodestar_$corner.spef {
     if {$parasitics eq "extract"} {
       define_process_corner -ext_model_index 0 $rules
       extract_parasitics -ext_model_file $rules
-      write_spef $spef
-      read_spef $spef
+      write_spef $nominal
     } else {
       set_layer_parasitics
-      estimate_parasitics -$parasitics -spef_file $spef
+      estimate_parasitics -$parasitics -spef_file $nominal
     }
+    scale_spef $nominal $spef $cap_scale
+    file delete $nominal
   }
+  read_spef $spef
 
   # write_timing_model counts the board driver that the SDC puts on every
-  # input into each arc, clock ports included, so the Liberty views are
-  # written from the functional constraints without set_driving_cell.
-  set ::clock_tree_built 1
+  # input into each arc, clock ports included, so the Liberty view is
+  # written from the functional constraints without set_driving_cell. The
+  # forwarded clock is deleted before the model is written. As a generated
+  # clock on its own output port it gave that pin arcs related to itself,
+  # with negative delays. Without it the pin gets arcs from lrx_clk, and the
+  # user of the view creates the generated clock on it again.
   rename ::set_driving_cell ::board_driving_cell
   proc ::set_driving_cell {args} {}
-  read_constraints func
+  read_sdc $out_dir/lodestar_func.sdc
   rename ::set_driving_cell {}
   rename ::board_driving_cell ::set_driving_cell
-
-  # The forwarded clock is deleted before the model is written. As a
-  # generated clock on its own output port it gave that pin arcs related to
-  # itself, with negative delays. Without it the pin gets arcs from lrx_clk,
-  # and the user of the view creates the generated clock on it again.
   delete_generated_clock [get_clocks ltx_clk]
-
   timed lodestar_$corner.lib {
     write_timing_model -library_name lodestar_$corner -cell_name $design \
       $out_dir/lodestar_$corner.lib
   }
 }
 
-# Constraints of one mode, with the tree's clocks propagated. The port
-# delays' reference pins are chosen with the slow and fast corners loaded,
-# as in the flow, so a session with one corner can pick other registers.
-if {$views eq "constraints"} {
+# Setup and hold summary of one mode at one corner, timed with the hand-off
+# SDC and SPEF. A session times one mode only. With every mode loaded as its
+# own scene (define_scene), the scenes after the first lost part of their
+# constraints, so that shift read tdo 1.07 ns early, or took another mode's.
+if {$views eq "report"} {
+  set corner $::env(CORNER)
   set mode $::env(MODE)
-  read_kit
+  if {![dict exists $corner_suffix $corner]} { error "no corner named $corner" }
+  read_lef $tech_lef
+  foreach lef $cell_lefs { read_lef $lef }
+  foreach lef [macro_lefs] { read_lef $lef }
+  foreach lib [liberty_files $corner] { read_liberty $lib }
   read_layout
-  foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/lodestar_$corner.spef
-  }
-  set ::clock_tree_built 1
-  read_constraints $mode
-  timed lodestar_$mode.sdc {
-    write_sdc -no_timestamp -digits 4 $out_dir/lodestar_$mode.sdc
+  set spef $out_dir/lodestar_$corner.spef
+  read_spef $spef
+  read_sdc $out_dir/lodestar_$mode.sdc
+
+  set report $out_dir/lodestar_${mode}_$corner.rpt
+  timed [file tail $report] {
+    set stream [open $report w]
+    puts $stream "# Timing of mode $mode at corner $corner, written by flow/handoff.tcl"
+    puts $stream "# from $odb, [file tail $spef] and lodestar_$mode.sdc"
+    foreach {check delay} {setup max hold min} {
+      set paths [find_timing_paths -path_delay $delay -sort_by_slack \
+        -group_path_count 100000 -endpoint_path_count 1]
+      if {![llength $paths]} { error "mode $mode has no $check check at $corner" }
+      set worst ""
+      set failing 0
+      set total 0.0
+      foreach path $paths {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+        if {$slack < 0} {
+          incr failing
+          set total [expr {$total + $slack}]
+        }
+      }
+      set summary [format "%s worst %.3f ns, %d of %d endpoints failing, total %.3f ns" \
+        $check $worst $failing [llength $paths] $total]
+      puts $stream "# $summary"
+      puts "timing $mode $corner $summary"
+    }
+    close $stream
+    foreach {check delay} {setup max hold min} {
+      set stream [open $report a]
+      puts $stream "\n=== $check"
+      close $stream
+      report_checks -path_delay $delay -format end -group_path_count 10 \
+        -endpoint_path_count 1 -digits 3 >> $report
+    }
   }
 }
 
