@@ -20,7 +20,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 MODES := func shift capture mbist
 
 .PHONY: synth constraints floorplan grid place cts test_hold global_route route_prep route \
-  eco eco-trial check-floorplan image \
+  eco check-floorplan image \
   congestion ports clean-flow FORCE
 synth: $(BUILD)/1_synth.v
 constraints: $(foreach mode,$(MODES),$(BUILD)/constraints_$(mode).checked)
@@ -32,9 +32,7 @@ test_hold: $(BUILD)/4_2_test_hold.odb
 global_route: $(BUILD)/5_1_global_route.odb
 route_prep: $(BUILD)/5_2_route_prep.odb
 route: $(BUILD)/5_3_route.spef
-eco: $(BUILD)/5_5_eco.spef
-# A third ECO round, as a trial: make gds ROUTED=$(BUILD)/5_6_eco.odb takes it on.
-eco-trial: $(BUILD)/5_6_eco.spef
+eco: $(BUILD)/5_4_eco.spef
 
 $(LOGS):
 	mkdir -p $@
@@ -68,12 +66,10 @@ $(eval $(call stamp,5_2_route_prep,flow/5_2_route_prep.tcl $(SETUP) flow/lodesta
   $(CONSTRAINTS) $(BUILD)/5_1_global_route.odb))
 $(eval $(call stamp,5_3_route,flow/5_3_route.tcl $(SETUP) $(CONSTRAINTS) \
   $(BUILD)/5_2_route_prep.odb))
-$(eval $(call stamp,5_4_eco,flow/5_4_eco.tcl $(SETUP) flow/lodestar/route.tcl flow/lodestar/clock_split.tcl \
+$(eval $(call stamp,5_4_eco_func,flow/5_4_eco.tcl $(SETUP) flow/lodestar/route.tcl \
   $(CONSTRAINTS) $(BUILD)/5_3_route.odb $(BUILD)/5_3_route.spef))
-$(eval $(call stamp,5_5_eco,flow/5_5_eco.tcl $(SETUP) flow/lodestar/route.tcl \
-  $(CONSTRAINTS) $(BUILD)/5_4_eco.odb $(BUILD)/5_4_eco.spef))
-$(eval $(call stamp,5_6_eco,flow/5_6_eco.tcl $(SETUP) flow/lodestar/route.tcl \
-  $(CONSTRAINTS) $(BUILD)/5_5_eco.odb $(BUILD)/5_5_eco.spef))
+$(eval $(call stamp,5_4_eco,flow/5_4_eco.tcl $(SETUP) flow/lodestar/route.tcl \
+  $(CONSTRAINTS) $(BUILD)/5_4_eco_func.odb $(BUILD)/5_3_route.spef))
 
 # Stages
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.inputs
@@ -89,6 +85,14 @@ $(BUILD)/constraints_%.checked: $(BUILD)/constraints_%.inputs
 $(BUILD)/%.odb: $(BUILD)/%.inputs
 	$(OPENROAD) flow/$*.tcl > $(LOGS)/$*.log 2>&1 || { tail -25 $(LOGS)/$*.log; exit 1; }
 
+# The ECO's two sessions, one for each set of constraints
+$(BUILD)/5_4_eco_func.odb: $(BUILD)/5_4_eco_func.inputs
+	ECO_MODE=func $(OPENROAD) flow/5_4_eco.tcl > $(LOGS)/5_4_eco_func.log 2>&1 \
+	  || { tail -25 $(LOGS)/5_4_eco_func.log; exit 1; }
+$(BUILD)/5_4_eco.odb: $(BUILD)/5_4_eco.inputs
+	ECO_MODE=test $(OPENROAD) flow/5_4_eco.tcl > $(LOGS)/5_4_eco.log 2>&1 \
+	  || { tail -25 $(LOGS)/5_4_eco.log; exit 1; }
+
 # A routed database's parasitics are extracted in a session of their own,
 # since extract_parasitics drops the router's patches from the database it
 # reads, and its figures are reported from them in a third. The in-session
@@ -103,8 +107,6 @@ $(BUILD)/$(1).spef: $(BUILD)/$(1).odb flow/extract.tcl flow/report_routed.tcl
 endef
 $(eval $(call routed_parasitics,5_3_route))
 $(eval $(call routed_parasitics,5_4_eco))
-$(eval $(call routed_parasitics,5_5_eco))
-$(eval $(call routed_parasitics,5_6_eco))
 
 # Checks and pictures
 check-floorplan: $(BUILD)/3_place.odb
@@ -160,7 +162,7 @@ echo "$$passed passed, $$failed failed"; \
 test $$failed -eq 0
 endef
 
-CI_STEPS := model signoff-quick xcheck place check-floorplan signoff-early
+CI_STEPS := model signoff-quick xcheck check-cases place check-floorplan signoff-early
 ci:
 	$(call run_steps,$(CI_STEPS))
 

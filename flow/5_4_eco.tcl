@@ -1,10 +1,19 @@
-# Timing, electrical and antenna ECO on the routed database
+# Timing, electrical and antenna ECO on the routed database (ECO_MODE)
+#
+# The stage runs twice, because a session holds one mode's constraints:
+# in func, slew, capacitance, setup and hold repair, with the changed
+# nets' wires taken out (5_4_eco_func.odb); in test, hold repair of the
+# shift and capture paths, then the incremental route, antenna rounds and
+# fillers (5_4_eco.odb). Both read the extraction of the detailed route,
+# scaled to each corner as sign-off scales it.
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_stage $build_dir/5_3_route.odb
+set flow_mode $::env(ECO_MODE)
+set input [dict get {func 5_3_route test 5_4_eco_func} $flow_mode]
+load_stage $build_dir/$input.odb
 exclude_forwarded_outputs
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use
 source flow/lodestar/route.tcl
 
 # The resizer marks the nets it changes in the session's global route, so
@@ -15,26 +24,15 @@ source flow/lodestar/route.tcl
 remove_fillers
 global_route -congestion_iterations 50 -verbose
 
-# Parasitics: the routed nets from the extraction of the routed database,
-# which runs in a session of its own (extract.tcl); nets that the repair
-# changes are estimated from placement. The flow extracts with the kit's
-# nominal rules, while sign-off times the slow corner with maximum RC, about
-# 11% above, so setup is repaired with a margin.
+# Routed nets from the extraction, nets that the repair changes from
+# placement estimates
 proc load_parasitics {} {
   global build_dir
   estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_3_route.spef
-  }
+  read_corner_spefs $build_dir/5_3_route
 }
 load_parasitics
-report_figures 5_4_eco_before
-
-# Clock leaf nets whose far clock pins see slow edges get copies of their
-# leaf buffer (clock_split.tcl). Sign-off's limit is 150 ps at typical;
-# the slow corner, read here, is slower, and the split nets are timed on
-# placement estimates until they are routed, so the limit here is 130 ps.
-source flow/lodestar/clock_split.tcl
+report_figures 5_4_eco_${flow_mode}_before
 
 # Pins and places of every net before the repair
 proc net_signatures {} {
@@ -44,7 +42,7 @@ proc net_signatures {} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
         [$inst getLocation] [$inst getOrient]]
     }
     foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
@@ -53,24 +51,78 @@ proc net_signatures {} {
   return $signatures
 }
 
-set eco_setup_margin 0.15
+# A pin from its name in a report. Brackets may belong to the instance's
+# name or to a bus pin's, and get_pins reads them as patterns, so the pin
+# is looked up among its instance's pins.
+proc pin_by_name {name} {
+  set slash [string last / $name]
+  set inst [get_cells -quiet [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+  if {$inst eq ""} { error "instance of pin $name not found" }
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin lib_pin_name] eq [string range $name [expr {$slash + 1}] end]} { return $pin }
+  }
+  error "pin $name not found"
+}
+
+# Drivers of the nets with a pin over the slew or capacitance limit at the
+# slow corner, other than the pads' own pins, whose limits sign-off replaces
+# with the board's
+proc violating_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -corner slow
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    if {[string match pad_* $name]} continue
+    set pin [pin_by_name $name]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    dict set drivers [get_full_name $driver] $driver
+  }
+  return [dict values $drivers]
+}
+
+# A buf_4 beside each such driver takes over all of its net's loads, so
+# that the driver sees one short stub. repair_design can neither size an
+# SRAM output nor every weak gate up.
+proc buffer_violating_drivers {} {
+  set count 0
+  foreach driver [violating_drivers] {
+    set iterm [sta::sta_to_db_pin $driver]
+    set box [[$iterm getInst] getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [$box yMin]]
+    puts "eco: buffer beside [get_full_name $driver]"
+    # Without -buffer_name the command crashed in odb's name maker.
+    incr count
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $driver] \
+      -location [list $x $y] -buffer_name eco_drive_$count -net_name eco_drive_net_$count
+  }
+  puts "eco: $count buffers beside drivers"
+}
+
 set before [net_signatures]
 set old_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set old_cells [$inst getName] [[$inst getMaster] getName]
 }
 
+# Repair
 global_route -start_incremental
-split_slow_clock_nets 0.130 60 8
-# The resizer refuses to start while the estimator holds nets changed
-# outside it (EST-0104), so the parasitics are loaded again: the split nets
-# from placement, the rest from the extraction. The old leaf nets keep
-# their routed wire there until they are routed again, which overstates
-# their load.
-load_parasitics
-repair_design -verbose
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+if {$flow_mode eq "func"} {
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -verbose
+  buffer_violating_drivers
+  load_parasitics
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  puts "eco: drivers of pins still over a limit at slow: [llength [violating_drivers]]"
+} else {
+  repair_timing -hold -hold_margin $test_hold_margin -verbose
+}
 
 # Only new and resized cells move in legalisation.
 set locked {}
@@ -86,8 +138,8 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Wires of the nets whose pins, cells or places changed are taken out and
-# routed again.
+# Wires of the nets whose pins, cells or places changed are taken out, to
+# be routed again.
 set rerouted 0
 dict for {name pins} [net_signatures] {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
@@ -97,15 +149,21 @@ dict for {name pins} [net_signatures] {
     incr rerouted
   }
 }
-puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $old_cells]}] cells added, $rerouted nets rerouted"
-global_route -end_incremental -congestion_report_file $report_dir/5_4_eco_congestion.rpt
+puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $old_cells]}] cells added, $rerouted nets unrouted"
+global_route -end_incremental -congestion_report_file $report_dir/5_4_eco_${flow_mode}_congestion.rpt
+report_figures 5_4_eco_$flow_mode
+if {$flow_mode eq "func"} {
+  global_connect
+  save_stage 5_4_eco_func
+  exit
+}
 
+# Route
 set_routing_layers -signal [join $router_layers -] -clock [join $router_layers -]
 detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Antennas on the detailed routes: the route preparation cleared them at
-# global route, and the second route still had 44 nets over the ratio after
-# detailed route. Each round places diodes and routes again.
+# Antennas on the detailed routes: each round places diodes and routes
+# again.
 for {set round 1} {$round <= 3} {incr round} {
   set violations [check_antennas -report_file $report_dir/5_4_eco_antenna_$round.rpt]
   puts "eco: antenna round $round, $violations nets over the ratio"
@@ -114,7 +172,7 @@ for {set round 1} {$round <= 3} {incr round} {
   check_placement -verbose
   detailed_route -output_drc $report_dir/5_4_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
 }
-check_antennas -report_file $report_dir/5_4_eco_antenna.rpt
+puts "eco: [check_antennas -report_file $report_dir/5_4_eco_antenna.rpt] nets over the antenna ratio"
 
 filler_placement $filler_cells
 check_placement -verbose

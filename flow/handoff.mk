@@ -11,47 +11,61 @@ HANDOFF_LAYOUT := $(addprefix $(HANDOFF)/,lodestar.lef lodestar.v lodestar_pg.v 
 HANDOFF_VIEWS := $(HANDOFF)/lodestar.gds $(HANDOFF_LAYOUT) \
   $(foreach corner,$(CORNERS),$(HANDOFF)/lodestar_$(corner).spef $(HANDOFF)/lodestar_$(corner).lib) \
   $(foreach mode,$(MODES),$(HANDOFF)/lodestar_$(mode).sdc)
+HANDOFF_REPORTS := $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(HANDOFF)/lodestar_$(mode)_$(corner).rpt))
 HANDOFF_RUN := HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF) PARASITICS=$(PARASITICS) \
   NUM_CORES=$(HANDOFF_CORES) $(OPENROAD) flow/handoff.tcl
 
+# A session fails on any warning in its log, so that an object the SDC
+# misses or a view the kit lacks never passes quietly.
+define handoff_session
+$(HANDOFF_RUN) > $(LOGS)/handoff_$(1).log 2>&1 || { tail -20 $(LOGS)/handoff_$(1).log; exit 1; }; \
+  if grep -i "warning\|error" $(LOGS)/handoff_$(1).log; then exit 1; fi
+endef
+
 .PHONY: handoff
 handoff: $(HANDOFF)/MANIFEST
-	@grep -H "^view \|^session " $(LOGS)/handoff_*.log
+	@grep -H "^view \|^timing \|^session " $(LOGS)/handoff_*.log
 
 $(HANDOFF)/lodestar.gds: $(HANDOFF_GDS)
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
 $(HANDOFF_LAYOUT) &: $(HANDOFF_ODB) flow/handoff.tcl $(SETUP) | $(LOGS)
-	VIEWS=layout $(HANDOFF_RUN) > $(LOGS)/handoff_layout.log 2>&1 \
-	  || { tail -20 $(LOGS)/handoff_layout.log; exit 1; }
+	VIEWS=layout $(call handoff_session,layout)
 
-$(HANDOFF)/lodestar_%.spef $(HANDOFF)/lodestar_%.lib: $(HANDOFF_ODB) flow/handoff.tcl $(SETUP) \
-  $(CONSTRAINTS) | $(LOGS)
-	VIEWS=timing CORNER=$* $(HANDOFF_RUN) > $(LOGS)/handoff_$*.log 2>&1 \
-	  || { tail -20 $(LOGS)/handoff_$*.log; exit 1; }
+$(HANDOFF)/lodestar_%.sdc: $(HANDOFF_ODB) flow/handoff.tcl $(SETUP) $(CONSTRAINTS) | $(LOGS)
+	VIEWS=constraints MODE=$* $(call handoff_session,$*)
 
-# The reference pins that the constraints choose depend on the parasitics.
-$(HANDOFF)/lodestar_%.sdc: $(HANDOFF_ODB) $(HANDOFF)/lodestar_slow.spef $(HANDOFF)/lodestar_fast.spef \
-  flow/handoff.tcl $(SETUP) $(CONSTRAINTS) | $(LOGS)
-	VIEWS=constraints MODE=$* $(HANDOFF_RUN) > $(LOGS)/handoff_$*.log 2>&1 \
-	  || { tail -20 $(LOGS)/handoff_$*.log; exit 1; }
+# The Liberty view is written from the functional SDC view.
+$(HANDOFF)/lodestar_%.spef $(HANDOFF)/lodestar_%.lib: $(HANDOFF_ODB) $(HANDOFF)/lodestar_func.sdc \
+  flow/handoff.tcl $(SETUP) | $(LOGS)
+	VIEWS=timing CORNER=$* $(call handoff_session,$*)
 
-$(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS)
+# Reports, one session a mode and corner
+define handoff_report
+$(HANDOFF)/lodestar_$(1)_$(2).rpt: $(HANDOFF)/lodestar_$(1).sdc $(HANDOFF)/lodestar_$(2).spef \
+  flow/handoff.tcl $(SETUP) | $(LOGS)
+	VIEWS=report MODE=$(1) CORNER=$(2) $$(call handoff_session,$(1)_$(2))
+endef
+$(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(eval $(call handoff_report,$(mode),$(corner)))))
+
+$(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 	commit=$$(git rev-parse HEAD) && changes=$$(git status --porcelain) \
 	  && if [ -n "$$changes" ]; then commit="$$commit dirty"; fi \
 	  && { echo "# Hand-off views of $(DESIGN), written by make handoff (flow/handoff.mk)"; \
 	       echo "# commit $$commit"; \
-	       echo "# database $(HANDOFF_ODB), parasitics $(PARASITICS)"; \
-	       (cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_VIEWS))); } > $@.new \
+	       echo "# database $(HANDOFF_ODB), parasitics $(PARASITICS), GDS from $(HANDOFF_GDS)"; \
+	       sha256sum $(HANDOFF_ODB) | sed 's/^/# database sha256 /'; \
+	       (cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_VIEWS) $(HANDOFF_REPORTS))); } > $@.new \
 	  && mv $@.new $@
 
 # Sign-off from a clean build folder. Every step runs; the summary line
 # counts them and the target fails on any miss.
-SIGNOFF_STEPS := rebuild signoff-run handoff scan-shift current-density clock-report utilization \
-  x-check
+SIGNOFF_STEPS := rebuild signoff-run handoff scan-shift scan-shift-broken mbist-gate mbist-gate-icarus \
+  mbist-gate-broken current-density grid-report clock-report utilization signal-layers correlation x-check
 
-.PHONY: signoff rebuild signoff-run scan-shift current-density clock-report utilization x-check
+.PHONY: signoff rebuild signoff-run scan-shift current-density grid-report clock-report utilization \
+  signal-layers correlation x-check check-cases signal-layers-cases grid-report-cases
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
@@ -62,8 +76,50 @@ rebuild:
 signoff-run:
 	signoff run signoff/lodestar.toml -j $(SIGNOFF_CORES)
 
-scan-shift: scripts/scan_shift.sh
-	scripts/scan_shift.sh
+GATE_SIM ?= $(BUILD)/gatesim
+GATE_SPEF ?= $(ROUTED:.odb=.spef)
+GATE_SDF := $(GATE_SIM)/sdf/lodestar_slow.sdf $(GATE_SIM)/sdf/lodestar_fast.sdf
+
+.PHONY: scan-shift-broken mbist-gate mbist-gate-icarus mbist-gate-broken sdf
+
+scan-shift: scripts/scan_shift.sh $(BUILD)/6_final.v
+	SCAN_BUILD=$(GATE_SIM)/scan scripts/scan_shift.sh $(BUILD)/6_final.v $(BUILD)/scan_chains.txt
+
+scan-shift-broken: scripts/scan_shift.sh $(BUILD)/6_final.v
+	SCAN_BUILD=$(GATE_SIM)/scan scripts/scan_shift.sh --broken $(BUILD)/6_final.v $(BUILD)/scan_chains.txt
+
+# Full bench, Liberty-derived cell models, Verilator
+mbist-gate: scripts/gate_mbist.sh $(BUILD)/6_final.v
+	GATE_BUILD=$(GATE_SIM)/mbist scripts/gate_mbist.sh $(BUILD)/6_final.v mbist
+
+# BIST through the TAP alone, kit cell models, Icarus
+mbist-gate-icarus: scripts/gate_mbist.sh $(BUILD)/6_final.v
+	GATE_BUILD=$(GATE_SIM)/mbist GATE_TIME_LIMIT=3600 scripts/gate_mbist.sh --kit-models \
+	  --simulator icarus $(BUILD)/6_final.v
+
+# The same with port B of one macro held at zero: passes only when that
+# engine alone fails
+mbist-gate-broken: scripts/gate_mbist.sh $(BUILD)/6_final.v
+	GATE_BUILD=$(GATE_SIM)/mbist GATE_TIME_LIMIT=3600 scripts/gate_mbist.sh --kit-models \
+	  --simulator icarus --broken $(BUILD)/6_final.v
+
+sdf: $(GATE_SDF)
+$(GATE_SDF) &: $(BUILD)/6_final.odb $(GATE_SPEF) scripts/write_sdf.tcl $(SETUP) | $(LOGS)
+	BUILD_DIR=$(GATE_SIM)/sdf NUM_CORES=1 ODB=$(BUILD)/6_final.odb SPEF=$(GATE_SPEF) \
+	  SDF_DIR=$(GATE_SIM)/sdf $(OPENROAD) -threads 1 scripts/write_sdf.tcl > $(LOGS)/write_sdf.log 2>&1 \
+	  || { tail -20 $(LOGS)/write_sdf.log; exit 1; }
+
+# Scan shift and BIST with the slow or the fast SDF, Icarus. Both commands
+# run, and the target fails when either does. Icarus's SDF reader stops at
+# the SRAMs' bus-bit IOPATH entries, so these fail today and are not among
+# the sign-off steps.
+gate-sdf-%: $(GATE_SIM)/sdf/lodestar_%.sdf scripts/scan_shift.sh scripts/gate_mbist.sh
+	status=0; \
+	SCAN_BUILD=$(GATE_SIM)/scan SCAN_TIME_LIMIT=7200 scripts/scan_shift.sh --simulator icarus \
+	  --sdf $< $(BUILD)/6_final.v $(BUILD)/scan_chains.txt || status=1; \
+	GATE_BUILD=$(GATE_SIM)/mbist GATE_TIME_LIMIT=7200 scripts/gate_mbist.sh --kit-models \
+	  --simulator icarus --sdf $< $(BUILD)/6_final.v || status=1; \
+	exit $$status
 
 current-density: scripts/current_density.py
 	openroad -python -no_init -exit -threads 1 scripts/current_density.py --ir build/signoff/$(DESIGN)/ir \
@@ -80,3 +136,52 @@ utilization: scripts/utilization.tcl
 
 x-check: scripts/xcheck.sh
 	scripts/xcheck.sh
+
+# Grid report from the run's report.json and ir folder, and the database
+# that its ir step read (checked against the run's sha256)
+grid-report: scripts/grid_report.py scripts/current_density.py
+	openroad -python -no_init -exit -threads 1 scripts/grid_report.py --signoff build/signoff/$(DESIGN) \
+	  --out $(BUILD)/reports/grid
+
+# Signal wiring on Metal1 to Metal5, in place of sign-off's top layer item
+signal-layers: scripts/signal_layers.tcl
+	ODB=$(BUILD)/6_final.odb REPORT=$(BUILD)/reports/signal_layers.rpt $(OPENROAD) scripts/signal_layers.tcl
+
+# The flow's timing beside sign-off's on the routed database
+correlation: scripts/correlation.tcl
+	ODB=$(ROUTED) SPEF_BASE=$(basename $(ROUTED)) SIGNOFF=build/signoff/$(DESIGN) \
+	  REPORT=$(BUILD)/reports/correlation.rpt $(OPENROAD) scripts/correlation.tcl
+
+# The project's own checks on bad inputs
+check-cases: signal-layers-cases grid-report-cases
+
+# A bad case counts only when the check exits with 1 and its report names
+# the planted fault, so a crash or an unreadable case does not pass.
+SIGNAL_LAYER_CASES := tests/cases/signal_layers
+SIGNAL_LAYER_RUNS := $(BUILD)/reports/signal_layer_cases
+bad_signal_layer_case = rm -f $(SIGNAL_LAYER_RUNS)/$(1).rpt; \
+  DEF=$(SIGNAL_LAYER_CASES)/$(1).def REPORT=$(SIGNAL_LAYER_RUNS)/$(1).rpt \
+  $(OPENROAD) scripts/signal_layers.tcl > $(SIGNAL_LAYER_RUNS)/$(1).log 2>&1; \
+  test $$? -eq 1 && grep -qxF '  $(2)' $(SIGNAL_LAYER_RUNS)/$(1).rpt
+
+signal-layers-cases: scripts/signal_layers.tcl $(wildcard $(SIGNAL_LAYER_CASES)/*.def)
+	mkdir -p $(SIGNAL_LAYER_RUNS)
+	$(call bad_signal_layer_case,top_wire,n2 has a wire on TopMetal1)
+	$(call bad_signal_layer_case,top_special,n2 has a special wire on TopMetal1)
+	$(call bad_signal_layer_case,stray_pin,port probe has a pin on TopMetal2 off its own pad)
+	$(call bad_signal_layer_case,empty,no signal or clock net)
+	DEF=$(SIGNAL_LAYER_CASES)/good.def REPORT=$(SIGNAL_LAYER_RUNS)/good.rpt \
+	  $(OPENROAD) scripts/signal_layers.tcl
+
+# The hand-made case must pass, and its copy with one strap's current
+# raised must fail with exit 1 (a limit exceeded), not 2 (an input not read).
+GRID_CASE := tests/cases/grid_report
+GRID_CASE_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+GRID_CASE_RUN := openroad -python -no_init -exit -threads 1 scripts/grid_report.py \
+  --def $(GRID_CASE)/grid.def --cell-lef $(GRID_CASE_LEF)/sg13g2_stdcell.lef $(GRID_CASE_LEF)/sg13g2_io.lef \
+  --keepout 600 600 700 700 --nets VDD
+
+grid-report-cases: scripts/grid_report.py scripts/current_density.py
+	$(GRID_CASE_RUN) --signoff $(GRID_CASE)/pass --out $(BUILD)/reports/grid_case_pass
+	$(GRID_CASE_RUN) --signoff $(GRID_CASE)/over --out $(BUILD)/reports/grid_case_over; \
+	  status=$$?; if [ $$status -ne 1 ]; then echo "grid case over: exit $$status, expected 1"; exit 1; fi
