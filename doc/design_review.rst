@@ -11,7 +11,9 @@ Rows DR-1 to DR-12 are the faults found in the plan. Rows R2-1 to R2-5 are
 later cases of the same kind, which changed the reset, initialization,
 restart and overflow rules. Row R2-6 was found while the interface
 specification was written, by computing the syndrome of an all-zero overhead
-for every slot number, and row R2-7 while the overflow path was probed.
+for every slot number, and row R2-7 while the overflow path was probed. Rows
+I-1 to I-8 were found by reading the flow and the whole sign-off run of the
+third route's second ECO against each other, and by the grid report.
 
 The same review found these parts of the plan sound: the line frame
 arithmetic (9,720 = 64 x 151 + 56), the data-byte rule and its accumulator,
@@ -215,3 +217,75 @@ when that run passes, and the result is kept in its run record.
        runs at its own rate, reads again at a fill of about 36 and does not
        overflow again. With the refill level set back to 40 in a copy of the
        RTL the run fails with fills of about 36 and then about 70.
+   * - I-1
+     - The flow timed every routed net with the kit's nominal RC in both
+       corners, while sign-off times slow with capacitance times 1.12 and
+       fast times 0.88. The flow read setup +0.520 ns where sign-off read
+       +0.062 ns on the same database, and the repair margins grew to hide it.
+     - serious
+     - Every estimate and extraction of the flow takes sign-off's corner
+       scale and the LEF's via resistance, and margins are 0.1 ns of setup
+       and 0.03 ns of hold.
+     - rc_correlation: 40 endpoints equal to the picosecond on the trial
+       third ECO database (``make correlation`` in make signoff)
+   * - I-2
+     - The core_clk tree hung every clock gate at leaf depth and built its
+       registers' subtrees below, so register arrivals at slow spread from
+       2.83 to 4.30 ns and port register skew in the scan modes was 1.74 ns.
+     - serious
+     - Trunk buffers every 400 um, the pad net buffered, wide leaves split,
+       late gated branches and the test muxes' inputs moved up the tree to
+       trunk taps, the SRAM clock pins ahead of every register.
+     - fourth_flow: func within 0.32 ns of the mean, insertion 2.88 ns;
+       scan modes 0.58 ns under the mean (open)
+   * - I-3
+     - 2P SRAM B_DOUT nets loaded their pins over 64 fF, and SRAM A_BM and
+       B_MEN inputs, driven by small gates from 200 um away, missed their
+       0.595 ns slew limit.
+     - serious
+     - A fixed buffer in front of every SRAM signal pin before placement,
+       20% slew and capacitance margins in repair from placement on, and no
+       buf_1 among repair cells.
+     - fourth_flow (placement and tree only; the routed figures are open)
+   * - I-4
+     - The worst setup path (config_port fetch_index to staged_crc, an
+       a221oi_1 driving 113 fF) came from config_port's queue and CRC logic
+       spread over the core.
+     - minor
+     - To be read again once I-1 to I-3 have routed; no change yet.
+     - open
+   * - I-5
+     - Sign-off's routing check counts the bond pads on TopMetal2 against
+       the Metal5 limit and fails on any padded layout.
+     - minor
+     - A pending row marked as a tool item, and the project's own check of
+       signal wiring on Metal1 to Metal5.
+     - ``make signal-layers`` (passes on the trial third ECO database) and
+       ``make check-cases`` (fails on a wire on TopMetal1)
+   * - I-6
+     - A clean rebuild took more than one session: detailed route 2 h 50 min
+       in 22 passes with 27,094 violations after the first, mostly on
+       Metal2 in the centre, then two ECO rounds and sign-off.
+     - serious
+     - One ECO stage in two sessions (func repair, then test-mode hold
+       repair and the route). The placement's answer to the crowded centre
+       is still open.
+     - fourth_flow (global route did not converge with the new tree; open)
+   * - I-7
+     - The north and south VSS pads' straps stopped at the VDD ring, so they
+       fed the core only through the pad rails and carried 8.1% and 10.6%
+       of the VSS current.
+     - minor
+     - A TopMetal1 strap under the VDD ring and a TopVia2 array into the
+       VSS ring at each of the two pads.
+     - grid report (``make grid-report``); the grid stage with the fix
+       gives about 17% and 23%, a sign-off run of it is open
+   * - I-8
+     - Verilator turns the kit flop primitive's clock rows into blocking
+       assignments, so the SRAM models sample after the edge and the
+       netlist BIST fails with the kit's cell models.
+     - minor
+     - BIST on the netlist runs in Icarus with the kit's models, and in
+       Verilator with Liberty models.
+     - ``make mbist-gate-icarus`` and ``make mbist-gate-broken``
+

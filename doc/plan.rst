@@ -790,3 +790,31 @@ TopMetal2  16 mA/um             11.2
 
 The limits are the AVERAGE DCCURRENTDENSITY values of the kit's technology
 LEF. Via1 to Via4 are limited to 0.4 in the same units (0.28 at 70%).
+
+Known weaknesses
+================
+
+These remain in the frozen RTL and its flow. Each is listed with its
+effect on a user of the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Weakness
+     - Effect
+   * - DROPPED_BYTES does not count bytes that trib_rx drops when its input
+       FIFO is full. It counts the bytes popped while the state memories
+       initialize, and trib_rx holds back its push while the FIFO is full.
+     - A tributary bus that runs faster than the core drains it loses bytes
+       that no register counts. The channel's store alarms still show it.
+   * - The deframer loses a third unpredicted client frame start within one
+       store window, because it holds two pending starts.
+     - That start is not marked on the tributary bus, and the channel
+       realigns at the next valid phase. Only a corrupt or misaligned line
+       brings three starts in one window.
+   * - The TAP has no boundary-scan register.
+     - Board interconnect cannot be tested through JTAG.
+   * - The twelve testbench runs take 90 to 127 s together.
+     - Gate simulation and mutation testing are slower than the 40 s that
+       sign-off advises.
+

@@ -299,6 +299,38 @@ corners. Ideal clocks before the clock tree, propagated after it.
      - 0
      - 0 router violations; 0 antenna violations
      - 1,517,807
+   * - ``rc_correlation``, third ECO trial at sign-off's corner RC
+     - ECO, per-corner extraction
+     - +0.062 / 0 (sign-off's too)
+     - +0.015 (sign-off's too)
+     - 0
+     - not run
+     - 1,517,807
+   * - ``fourth_flow``, placement
+     - placement
+     - +0.128 / 0
+     - not repaired
+     - not run
+     - not run
+     - 1,401,954
+   * - ``fourth_flow``, clock tree
+     - clock tree
+     - +0.063 / 0
+     - +0.030
+     - not run
+     - not run
+     - 1,560,297
+   * - ``fourth_flow``, global route
+     - stopped in global route
+     - not reached
+     - not reached
+     - not converged with the new tree
+     - not run
+     - 1,560,297
+
+From ``rc_correlation`` on, every figure is at sign-off's corner RC
+(capacitance times 1.12 at slow and 0.88 at fast); the rows above it are at
+the kit's nominal RC, which read setup about 0.46 ns better than sign-off.
 
 ``signoff.csv`` holds the figures of the last recorded whole sign-off run,
 written by ``signoff run --record`` (the second ECO's run).

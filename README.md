@@ -17,37 +17,57 @@ recorded in [runs/](runs/index.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen, and the flow runs
-from RTL to a routed and repaired database, GDS with seal ring and fill,
-and a whole sign-off run; CI runs the flow through placement. The latest
-full run is the third route with its second ECO round
-(`runs/second_eco.rst`, after `runs/third_route.rst`): no router violation
-and no antenna violation. The whole `signoff run` on its GDS passed every
-check but four, each listed in `signoff/pending` with its figure and
-cause: slack (setup -0.32 ns at slow on 11 endpoints; hold passes in every
-mode and corner), electrical (slew on 14 pins and capacitance on 9 at
-slow: two weak gates' long nets, SRAM inputs, three buf_1 fanout buffers
-and 2P SRAM outputs), clocks (port register skew of 1.74 ns against
-1.2 ns in the two scan modes) and routing (the bond pads' ports on
-TopMetal2, which the Metal5 limit does not allow for). LVS passed.
-DRC passed: the density deck, the kit's main deck and its extra decks left
-no counted marker (the 866 Pad.fR markers where the kit's bond pads meet
-its I/O cells are noted and not counted). The run was recorded:
-`runs/signoff.csv`, written by `signoff run --record`, holds its figures,
-and its verdict was SIGNOFF FAIL only because the pending rows for drc and
-the record had nothing left under them; they are now removed.
+The design is **not signed off**. The RTL is frozen. The latest whole
+sign-off run is of the third route after its second ECO round, built by
+the flow of commit ace4ea2 (`runs/second_eco.rst`): it passed every check
+but four, each listed in `signoff/pending` with its figure and cause. They
+are slack (setup -0.32 ns at slow on 11 endpoints, hold met in every mode
+and corner), electrical (slew on 14 pins and capacitance on 9 at slow),
+clocks (port register skew of 1.74 ns against 1.2 ns in the scan modes)
+and routing, whose top layer item counts the bond pads on TopMetal2 and
+is a tool item. DRC and LVS passed. The figures in the table below are
+from that run unless a row names another.
 
-Against the first ECO's run, the second ECO round, which reads the
-extraction of the first ECO's routes, cleared hold and took setup from
--0.95 to -0.32 ns, and the metal fill between the wires cleared the
-density rules that the first run's drc had found (Metal2 at 28.8% of the
-die against 35%, 800 um windows under 25%). A third ECO round with slew
-and capacitance margins and a 0.8 ns setup margin is a trial stage
-(`make eco-trial`), not yet part of the flow: on the flow's own extraction
-it read setup +0.52 ns and hold +0.02 ns, and a sign-off run of its
-slack, electrical and clocks checks alone found setup and hold met in
-every mode and corner (+0.062 and +0.015 ns), no slew pin over, 3
-capacitance pins over and the same port register skew.
+The flow has since changed at the causes of those misses, and the new
+flow has run only as far as the clock tree (`runs/fourth_flow.rst`):
+
+- Every timing step now uses sign-off's corner RC. On the same routed
+  database, the flow's 20 worst setup and 20 worst hold endpoints equal
+  sign-off's to the picosecond, where the flow had read setup 0.46 ns
+  better (`runs/rc_correlation.rst`). The repair margins that hid the gap
+  are down to 0.1 ns of setup and 0.03 ns of hold, with 20% slew and
+  capacitance margins and no buf_1 among repair cells.
+- Every SRAM signal pin has its own fixed buffer in front of it, so the
+  2P outputs drive one short net and every SRAM input has its driver at
+  the pin.
+- The core_clk tree is rebuilt. At the tree stage, register arrivals at
+  slow are within 0.32 ns of the mean in func and mbist (they spread 1.46
+  ns before), insertion is 2.88 ns and the SRAMs are clocked first. The
+  scan modes still spread 0.58 ns under the mean, against 0.5.
+- The north and south VSS pads now reach the VSS ring by their own
+  straps. The grid report found them carrying 8.1% and 10.6% of the VSS
+  current, and the grid stage with the fix gives about 17% and 23%.
+- The three ECO rounds are one ECO stage of two sessions (func repair,
+  then test-mode hold repair and the route). It has run on the third
+  route's database but not on a database of the new flow.
+
+Open in the new flow: global route with the new tree needed over 100
+extra iterations, the repair at global route with 20% margins is too slow
+(19,000 of 76,295 nets in an hour), and the routability-driven placement
+had no effect on the crowded centre. Until those are closed, `make
+signoff` from a clean checkout has not run end to end, and its wall time
+is not known. The earlier flow's stages took 2 h 50 min for detailed
+route at 14 threads, 2 h 10 min for two ECO rounds and 2 h 34 min for the
+whole sign-off run.
+
+Sign-off's routing check counts the chip's ports against Metal5 and fails
+on any padded layout, since the kit puts the bond pads on TopMetal2. The
+project's own check, `make signal-layers` (`scripts/signal_layers.tcl`),
+stands in for it: it passes when every signal and clock net's wires and
+vias lie on Metal1 to Metal5 and the only signal shapes above Metal5 are
+the pads' own pins, and `make check-cases` shows it failing on a wire on
+TopMetal1. On the trial third ECO database it passed with 73,552 routed
+nets and 65 port pins, each on its own bond pad.
 
 The channel count was set from the first synthesis, as the specification
 asks. At 63 channels the netlist synthesized to about 56,000 logic cells and
@@ -82,14 +102,28 @@ Slow corner (1.08 V, 125 C) with 5% derates unless a row says otherwise.
 | Clock spread per clock | (reported) | core_clk 2.384 to 4.154 ns at slow (SRAM pins 2.384 to 2.540), lrx_clk 2.017 to 2.445, trib_clk 1.872 to 2.235, tck 1.470 to 1.657; placement estimates | `make clock-report`, same database |
 | Full rate, both directions | 100% | full_rate_pct 100.0; the twelve runs also pass in gate simulation of the final netlist | signoff bench and gatesim, same run |
 | Line and branch coverage | 90% | coverage passes at the frozen RTL (97.9% of lines, 95.8% of branches at commit 0f4d120) | signoff coverage, same run |
-| Scan | 8 chains | 8 chains of 1,625 to 1,627 flops (13,013 scan flops); shift simulation of the final netlist passes on all 8 chains | `scripts/scan_shift.sh`, same database |
+| Scan | 8 chains | 8 chains of 1,625 to 1,627 flops (13,012 scan flops and one lockup latch); shift simulation of the netlist passes on all 8 chains in Verilator | `make scan-shift` on the trial third ECO netlist |
+| Memory BIST on the netlist | every SRAM, both 2P ports | status 001 through the TAP in Icarus with the kit's cell models, and in the bench's mbist run in Verilator with Liberty models; with one 2P port B held at zero only that engine fails. Verilator with the kit's models fails, because it turns the kit flop primitive's clock rows into blocking assignments and the SRAM models then sample after the edge. Gate simulation with SDF was not achieved: Icarus's SDF reader stops at the SRAMs' bus-bit IOPATH entries | `make mbist-gate mbist-gate-icarus mbist-gate-broken`, same netlist |
 | Power at the workload | (reported) | 83.59 mW at typical in func on the workload run (internal 59.40, switching 24.17, leakage 0.02 mW; clock tree 32.72, pads 14.22, SRAMs 1.17 mW); glitch power left out | signoff power, same run |
-| Static IR drop per rail | 1.6% at workload power | 0.30% on VDD and 0.39% on VSS (the ir step's logs); signoff ir passes | signoff ir, same run |
-| Current density | 70% of DC limit | worst Metal1 rail segment at 40.9% and worst via (TopVia1) at 4.6% of the 70% limit, with currents times 1.25 | `make current-density` on that run |
+| Static IR drop per rail | 1.6% at workload power, 2% at 1.25 times | 0.30% on VDD and 0.39% on VSS; at 1.25 times 0.379% and 0.485% (worst VDD point at the core centre, worst VSS near the south edge); signoff ir passes | signoff ir and `make grid-report`, same run |
+| Supply pad currents | the four sides share the load | VDD pads 19.7 to 28.3%; VSS north and south pads only 8.1% and 10.6%, since their straps did not reach the VSS ring (fixed in the grid since, 17 to 23% at the grid stage) | `make grid-report`, same run |
+| Current density | 70% of DC limit | with currents times 1.25, worst strap a Metal1 rail segment at 40.9% of the DC limit, worst via TopVia1 at 4.6%, worst pad strap TopMetal2 at 8.9% | `make grid-report` on that run |
 | DRC and LVS | clean | both pass: LVS 27 items; DRC no counted marker in the density, main and extra decks (866 Pad.fR markers at the kit's bond pads on its I/O cells noted, not counted) | signoff lvs and drc, same run |
 | Antennas | ratio 200 | no net over the ratio | signoff antenna, same run |
 | Router violations | 0 | 0 after 22 passes, and 0 after each ECO's route and antenna rounds | `runs/third_route.rst`, `runs/second_eco.rst` |
 | Placed cells | 32,000 (estimate) | 66,458 at placement, 73,729 after the tree, repairs and two ECO rounds (16,594 buffers), 1,516,436 um2; utilization 60.95% | `runs/second_eco.rst`, RTL d435bf0, flow ace4ea2, `make utilization` |
+
+## Known weaknesses
+
+| Weakness | Reason | Effect on the user |
+|---|---|---|
+| DROPPED_BYTES leaves out bytes that trib_rx drops at a full input FIFO | the counter counts the bytes popped while the state memories initialize, and trib_rx holds back its push while the FIFO is full, so a byte that arrives then is lost without a count | a tributary bus that runs faster than the core drains it loses bytes that no register counts; the store alarms still show the channel's trouble |
+| The deframer loses a third unpredicted client frame start within one store window | it holds two pending starts per window | that frame start is not marked on the tributary bus, and the channel realigns at the next valid phase; it takes a corrupt or misaligned line to bring three starts in one window |
+| The TAP has no boundary-scan register | the plan gives the TAP IDCODE and the BIST and scan controls only | board interconnect cannot be tested through JTAG (no EXTEST or SAMPLE) |
+| The twelve testbench runs take 90 to 127 s together | the workload runs sweep every channel over whole line frames | above the 40 s that sign-off advises for repeated runs, so gate simulation and mutation testing are slow |
+| The 2P SRAMs' B_MEN comes through the read/write collision compare | the enable is gated combinationally, about 1.8 ns of logic | it stays one of the longer SRAM input paths; the new SRAM pin buffers give it a driver at the pin |
+| The bench's mbist run fails in Verilator with the kit's cell models | Verilator turns the kit flop primitive's clock rows into blocking assignments, so the SRAM models sample the flops after the edge | the netlist BIST runs in Icarus with the kit's models and in Verilator with Liberty models instead |
+| Four mutants survive the full draw and three the control draw | deframer first_address bit 6 on start_drop, line_tx_fifo storage, pacer_event_held, core reset synchronizer stage 2; framer_monitor commit, deframer first_address push condition, state_init init_address | those lines have no test that fails when they change |
 
 ## Building and testing
 
@@ -100,15 +134,17 @@ kit under `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: runs `make ci` |
-| `make ci` | model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check, the flow through placement, the floorplan and scan chain check and `signoff run --early` on the placed database |
+| `make ci` | model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check, the checks on bad inputs, the flow through placement, the floorplan and scan chain check and `signoff run --early` on the placed database |
 | `tb/run.sh [run ...]` | builds the testbench in Verilator and runs the twelve runs |
 | `scripts/xcheck.sh` | four-state simulation of the RTL in Icarus: no output unknown after reset |
 | `make place` | synthesis, floorplan with pads and grid, placement and scan stitching into `build/lodestar/` |
 | `make route` | clock tree, hold repair in functional and test mode, global and detailed route |
-| `make eco` | clock leaf buffer copies for slow clock pins, then slew, capacitance, setup and hold repair on the routed database against its extracted parasitics, with an incremental route and antenna repair after it; `make gds` takes its database |
+| `make eco` | slew, capacitance, setup and hold repair in func, then hold repair in the test modes, on the routed database against its extraction at each corner's RC, with an incremental route and antenna rounds after it; `make gds` takes its database |
 | `make gds` | the final database and the GDS with seal ring and fill |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode and the pad order in `build/lodestar/handoff/` |
-| `make signoff` | a clean rebuild to GDS, the whole `signoff run`, the hand-off views and the project's own scripts (scan shift, current density, clock spread, utilization, four-state check) |
+| `make signoff` | a clean rebuild to GDS, the whole `signoff run`, the hand-off views and the project's own scripts (scan shift, BIST on the netlist, current density, grid report, clock spread, utilization, signal layers, flow and sign-off timing side by side, four-state check) |
+| `make check-cases` | the project's own checks on bad inputs (signal layers, grid report); part of `make ci` |
+| `make grid-report` | IR drop, current density and pad currents of the last sign-off run, with drop maps, into `build/lodestar/reports/grid/` |
 
 Each flow stage saves a database in `build/lodestar/` and is redone only when
 the content of one of its inputs changes.
