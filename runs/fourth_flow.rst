@@ -87,12 +87,13 @@ derated tracks, Metal3 at 35.6%). The repair after it, repair_design with
 76,295 nets in 60 minutes, where the third route's repair without margins
 took a few minutes, and was stopped. Only 2 nets had been repaired.
 
-With the new tree, the first global route needed more than 100 extra
-iterations and took the non-default rule off 11 clock nets to cut
-congestion, and it had not finished after 25 minutes, where the third
-route's took about 2. The new tree's tap nets run from the trunk drivers
-to gates and SRAMs far away, each with its non-default rule, through the
-same crowded centre.
+With the new tree, the first global route took the non-default rule off
+19 clock nets to cut congestion and was stopped after 45 minutes and 239
+extra iterations without reaching zero overflow, where the third route's
+first global route took about 2 minutes. The congestion map of this run was not
+made. A likely cause, not yet shown, is the new tree's tap nets, which run
+from the trunk drivers to gates and SRAMs far away, each with its
+non-default rule, through the crowded centre.
 
 What failed or went unchecked
 -----------------------------

@@ -51,8 +51,8 @@ flow has run only as far as the clock tree (`runs/fourth_flow.rst`):
   then test-mode hold repair and the route). It has run on the third
   route's database but not on a database of the new flow.
 
-Open in the new flow: global route with the new tree needed over 100
-extra iterations, the repair at global route with 20% margins is too slow
+Open in the new flow: global route with the new tree did not reach zero
+overflow in 239 extra iterations (45 minutes), the repair at global route with 20% margins is too slow
 (19,000 of 76,295 nets in an hour), and the routability-driven placement
 had no effect on the crowded centre. Until those are closed, `make
 signoff` from a clean checkout has not run end to end, and its wall time
