@@ -9,9 +9,11 @@ set ::clock_tree_built 1
 set flow_mode test
 load_stage $build_dir/4_cts.odb
 set_dont_use $repair_dont_use
-set_routing_layers -signal [join $router_layers -] -clock [join $router_layers -]
+source flow/lodestar/route.tcl
 
-estimate_parasitics -placement
+# Parasitics from a global route, as at the tree stage
+global_route -congestion_iterations 50
+read_route_parasitics 4_2_test_hold
 report_figures 4_2_test_hold_before
 repair_timing -hold -hold_margin $test_hold_margin
 detailed_placement
@@ -20,6 +22,5 @@ check_placement -verbose
 global_connect
 check_supplies
 
-estimate_parasitics -placement
 report_figures 4_2_test_hold
 save_stage 4_2_test_hold

@@ -9,14 +9,18 @@ dict for {layer adjustment} $layer_adjustment {
 }
 
 source flow/lodestar/clock.tcl
-detailed_placement
 
 # The constraints are read again with propagated clocks once the tree
-# exists, so that port paths carry its insertion delay.
+# exists, so that port paths carry its insertion delay. Repair reads the
+# global route's parasitics, as the tree was balanced on them (clock.tcl).
 set ::clock_tree_built 1
 read_constraints $flow_mode
 exclude_forwarded_outputs
-estimate_parasitics -placement
+read_route_parasitics 4_cts
+report_figures 4_cts_before
+
+# The gate copies load their enables (clock.tcl)
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # Repair against the propagated clocks, setup first
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
@@ -28,7 +32,6 @@ check_placement -verbose
 global_connect
 check_supplies
 
-estimate_parasitics -placement
 report_clock_skew > $report_dir/4_cts_skew.rpt
 report_figures 4_cts
 report_sram_paths 4_cts

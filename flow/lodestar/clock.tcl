@@ -209,6 +209,67 @@ proc group_centre {iterms} {
   list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
 }
 
+# Splits the registers of each clock gate into groups that no SRAM row
+# separates, and gives every group but the one nearest the gate a copy of
+# the gate at the group's centre.
+# Each config_port queue entry's 53 registers lie above and below
+# framer_state (y 790 to 1,365 um), with the gate above it, and its tree
+# was routed round the memory: at global route these registers reached
+# 3.0 to 3.76 ns at the slow corner against a mean of 2.49 ns.
+proc clone_clock_gates {} {
+  set block [ord::get_db_block]
+  set cuts {}
+  foreach inst [macro_instances] {
+    set box [$inst getBBox]
+    lappend cuts [$box yMin] [$box yMax]
+  }
+  set cuts [lsort -integer -unique $cuts]
+  set count 0
+  set gates 0
+  foreach gate [$block getInsts] {
+    if {![is_clock_gate $gate]} continue
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set slabs [dict create]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set y [lindex [location_of $iterm] 1]
+      set slab [llength [lmap cut $cuts { if {$cut < $y} { set cut } else continue }]]
+      dict lappend slabs $slab $iterm
+    }
+    set groups [dict values $slabs]
+    if {[llength $groups] < 2} continue
+    incr gates
+    lassign [location_of [$gate findITerm GCLK]] gate_x gate_y
+    set distances [lmap group $groups {
+      lassign [group_centre $group] x y
+      expr {abs($x - $gate_x) + abs($y - $gate_y)}
+    }]
+    set nearest [lsearch -exact $distances [lindex [lsort -integer $distances] 0]]
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      if {$index == $nearest} continue
+      set group [lindex $groups $index]
+      set name [$gate getName]_copy_[incr count]
+      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+      set net [odb::dbNet_create $block ${name}_clock]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lassign [group_centre $group] x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+    }
+  }
+  puts "Clock gates copied: $count copies of $gates gates"
+}
+
 # Pad net buffered at the pad and half way to the tree's roots
 proc buffer_clock_root {pad_name} {
   set block [ord::get_db_block]
@@ -304,20 +365,77 @@ proc advance_clock_pin {clock_pin wanted tap_delay rule} {
   return 1
 }
 
-# Tap buffers left without loads by a later move
+# Clock buffers left without loads by a later move, tap buffers and the
+# tree builder's own alike. The third route's database kept 18 such buf_16
+# cells under gated row, queue entry and status clocks, each driving a net
+# with no load.
 proc remove_idle_taps {} {
   set removed 1
+  set count 0
   while {$removed} {
     set removed 0
     foreach inst [[ord::get_db_block] getInsts] {
-      if {![string match clkbuf_tap_* [$inst getName]]} continue
+      if {![string match clkbuf* [$inst getName]] || ![is_clock_buffer $inst]} continue
       set output [[$inst findITerm X] getNet]
-      if {[llength [$output getITerms]] > 1} continue
+      if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
       odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
+      if {$output ne "NULL" && [llength [$output getBTerms]] == 0} { odb::dbNet_destroy $output }
       set removed 1
+      incr count
     }
   }
+  return $count
+}
+
+# A tap buffer sits by its tree net's driver, so the wire from it to the
+# SRAM clock pins that it feeds can be long: on the third placement one
+# buf_16 fed 3 or 4 pins up to 1,230 um apart with 357 ps of slew at the
+# typical corner, against 150 ps. Loads further than the given distance
+# from the tap are grouped by span, and each group gets a buf_16 of its own
+# at its centre, fed by the tap.
+proc repeat_far_taps {distance} {
+  set block [ord::get_db_block]
+  set distance [dbu $distance]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_tap_sram_* [$inst getName]]} continue
+    if {[string match clkbuf_tap_sram_rep_* [$inst getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    lassign [location_of [$inst findITerm X]] tap_x tap_y
+    set far {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [location_of $iterm] x y
+      if {abs($x - $tap_x) + abs($y - $tap_y) > $distance} { lappend far $iterm }
+    }
+    if {![llength $far]} continue
+    foreach group [bisect_pins $far $distance] {
+      lassign [group_centre $group] x y
+      set net [new_clock_buffer clkbuf_tap_sram_rep_[incr count] $x $y $output]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+  }
+  puts "Repeaters on long SRAM tap nets: $count"
+}
+
+# The tree is balanced on global-route parasitics. On the fourth placement,
+# balanced on placement estimates, 156 tree nets came out more than 30 fF
+# heavier at global route, among them every config_port queue entry's gate
+# output (32 to 37 fF estimated, 114 to 181 fF routed): the SRAM band
+# across the core's middle lets vertical wires pass only in its gaps, and
+# a gate above framer_state whose tree root sits below it was routed
+# 800 um round the memory. The gated branches then came up to 0.8 ns late
+# at global route and hold missed by up to 1.29 ns at the fast corner.
+# Moves are made inside an incremental global route, and after each round
+# the moved cells are legalized and their nets routed again.
+proc refresh_clock_parasitics {} {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
 }
 
 # The tree builder hangs every clock gate on the macro tree at about the
@@ -332,7 +450,7 @@ proc balance_gated_branches {root_net tolerance tap_delay sram_lead rounds} {
   set tap_count 0
   set block [ord::get_db_block]
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   set target [mean [lmap iterm [register_clock_pins $root_net] { late_arrival $iterm }]]
 
   # The tap delays are estimates, so a second round moves what is still late
@@ -376,7 +494,7 @@ proc balance_gated_branches {root_net tolerance tap_delay sram_lead rounds} {
       incr muxes [advance_clock_pin $test_input [expr {[late_arrival $test_input] - $excess}] $tap_delay nearest]
     }
     remove_idle_taps
-    estimate_parasitics -placement
+    refresh_clock_parasitics
     puts [format "Round %d: %d clock gates and %d test clock muxes moved up the tree (target %.3f ns)" \
       $round $gates $muxes $target]
   }
@@ -411,7 +529,7 @@ proc balance_gated_branches {root_net tolerance tap_delay sram_lead rounds} {
       incr moved [advance_clock_pin $iterm $wanted $tap_delay early]
     }
     remove_idle_taps
-    estimate_parasitics -placement
+    refresh_clock_parasitics
     puts [format "Round %d: %d SRAM clock pins moved up the tree (earliest register %.3f ns)" \
       $round $moved $earliest]
   }
@@ -423,9 +541,18 @@ proc balance_gated_branches {root_net tolerance tap_delay sram_lead rounds} {
 # 400 um apart. At 200 um the register tree took 12 levels and its
 # registers reached 3.3 ns at the slow corner. 600 um spread the free
 # registers wider and 800 um was slower.
+# The tree builder's default gave 634 tree nets a double-spacing rule.
+# On the fourth placement global route then had not removed its overflow
+# after 239 extra iterations and 45 minutes; with the rule taken off the
+# same nets it reached zero overflow in 2 min 13 s (runs/fourth_flow.rst).
+# The wider spacing only lowers the tree nets' coupling to their
+# neighbours; slew and skew are judged on the extracted wires either way.
+clone_clock_gates
+detailed_placement
+
 clock_tree_synthesis -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
-  -distance_between_buffers 400
+  -distance_between_buffers 400 -apply_ndr none
 repair_clock_nets
 split_wide_leaves 300
 
@@ -433,7 +560,17 @@ split_wide_leaves 300
 # 0.96 ns slew at the root buffers.
 buffer_clock_root pad_core_clk
 
+# Global route of the placed tree, with the global route stage's settings
+detailed_placement
+source flow/lodestar/route.tcl
+global_route -congestion_iterations 50
+global_route -start_incremental
+
 # Gates more than 0.15 ns late move, a tap buffer is counted as 0.2 ns, and
 # the SRAMs lead the earliest register by 0.2 ns.
 balance_gated_branches [[[[ord::get_db_block] findInst pad_core_clk] findITerm p2c] getNet] 0.15 0.2 0.2 2
+repeat_far_taps 250
+puts "Clock buffers without loads removed: [remove_idle_taps]"
 move_clock_buffers_off_macros
+detailed_placement
+global_route -end_incremental
