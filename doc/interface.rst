@@ -60,7 +60,7 @@ constraints drive every input from a sg13g2_buf_4 and load every output with
      - north
      - sg13g2_IOPadOut16mA
      - changes on tck falling
-     - none set (TAP at up to 25 MHz)
+     - output delay -1.0 to 10 ns against tck rising (40 ns period)
    * - core_clk
      - in
      - north

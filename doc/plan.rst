@@ -601,10 +601,11 @@ Test
 ====
 
 The design has full scan with 8 chains. Every flip-flop is a scan flop
-(13,033 in the placed design, so each chain holds 1,628 to 1,630 of them). In
+(13,033 planned; the built placement of the fourth flow trial has 13,012, and
+its chains hold 1,626 or 1,627 each, as flow/lodestar/scan.tcl writes them). In
 test_mode the chip top takes scan_in[7:0] from tin_data[7:0] and drives
 tout_data[7:0] from scan_out[7:0] through scan_out_mux cells, so the chains
-need no extra pads. At the 25 MHz shift clock a full load takes 1,630
+need no extra pads. At the 25 MHz shift clock a full load takes 1,627
 cycles, about 65 us.
 
 The chains are stitched by the flow after global placement, in the order of
@@ -727,8 +728,10 @@ which fits the 1,775 um core. The north band spans the full core width up to
 1,420 um and only the part west of the keep-out above that. These heights are a first cut, and the first
 placement sets each corridor from its synthesized area at about 60% density.
 
-The keep-out is the northeast square of the core, 355 um on a side, for the
-fab's process monitor. It holds no cells, no rows and no metal below
+The keep-out is the northeast square of the core, 355 um on a side in this
+plan and 400.68 um in the built floorplan, whose core is 1,991.52 um wide
+(flow/lodestar/floorplan.tcl scales it with the core), for the fab's
+process monitor. It holds no cells, no rows and no metal below
 TopMetal2.
 
 Pads
