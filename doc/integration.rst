@@ -13,7 +13,7 @@ The built chip has NCH = 48 channels. A line frame therefore has 49 slots,
 each container has 198 words (392 payload bytes), the last 18 words of the
 frame are idle, and slot 48 is the configuration slot. Packet formats,
 registers and port behaviour are defined in the Lodestar-MAP interface
-specification, which gives its examples at NCH = 63. The layout and timing
+specification, which gives its examples at NCH = 48. The layout and timing
 figures below were read from the hand-off views described at the end of
 these notes, and each is given with its view. The rules of operation
 (resets, configuration, test access) follow the interface specification.

@@ -6,17 +6,21 @@ Lodestar-MAP has a tributary bus in on the west side, a tributary bus out on
 the north side, a line stream in on the east side and a line stream out on the
 south side. Registers are reached only through packets in the configuration
 slot of the line stream. The JTAG port and the test pins are on the north
-side. The values below are given at NCH = 63 unless a formula is shown.
+side. The values below are given at NCH = 48, the channel count of the chip
+as built, unless a formula is shown.
 
 ==========  ===============================  ===================
-Parameter   Definition                       Value at NCH = 63
+Parameter   Definition                       Value at NCH = 48
 ==========  ===============================  ===================
-NCH         number of channels (48 to 64)    63
-SLOTS       NCH + 1                          64
-L           floor(9720 / SLOTS)              151 words
-P           2 x (L - 2)                      298 bytes
+NCH         number of channels (48 to 64)    48
+SLOTS       NCH + 1                          49
+L           floor(9720 / SLOTS)              198 words
+P           2 x (L - 2)                      392 bytes
 K           min(37, floor(P / 8))            37 packets
 ==========  ===============================  ===================
+
+At NCH = 48, 9,720 / 49 is 198.37, and L is rounded down to 198. The 18 words
+left over at the end of the frame are idle.
 
 Channel modes are 0 (off), 1 (E1), 2 (T1) and 3 (VC-12).
 
@@ -302,11 +306,11 @@ Line stream
 
 Both line streams carry one 16-bit word per lrx_clk cycle. A frame is 9,720
 words (125 us), and lrx_sof or ltx_sof is 1 on word 0 only. Frame word w below
-SLOTS x L (9,664) belongs to slot w mod SLOTS and is word floor(w / SLOTS) of
-that slot's container. Words 9,664 to 9,719 are idle and sent as 16'h0000, and
+SLOTS x L (9,702) belongs to slot w mod SLOTS and is word floor(w / SLOTS) of
+that slot's container. Words 9,702 to 9,719 are idle and sent as 16'h0000, and
 the receiver ignores them. Slots 0 to NCH - 1 carry channels 0 to NCH - 1 and
-slot NCH is the configuration slot. For example frame word 4,223 is
-65 x 64 + 63, so it is word 65 of slot 63.
+slot NCH is the configuration slot. For example frame word 3,233 is
+65 x 49 + 48, so it is word 65 of slot 48, the configuration slot.
 
 The chip samples lrx_data and lrx_sof on the rising edge of lrx_clk. ltx_data
 and ltx_sof are launched on the rising edge of lrx_clk, and ltx_clk is lrx_clk
@@ -359,8 +363,8 @@ Case                            Word 0      CRC-8
 ==============================  ==========  =====
 slot 0, Cn 32, phase 3          16'h2003    0x8C
 slot 5, Cn 35, phase 0          16'h2300    0x7A
-slot 63, count 0 (NCH = 63)     16'h0000    0x8D
-slot 63, count 2 (NCH = 63)     16'h0200    0xA7
+slot 48, count 0 (NCH = 48)     16'h0000    0xCA
+slot 48, count 2 (NCH = 48)     16'h0200    0xE0
 ==============================  ==========  =====
 
 The receiver computes the syndrome, the CRC-8 of the slot number and the
@@ -382,9 +386,10 @@ An overhead is also uncorrectable when Cn is above 64 after correction, and
 when word 0 and the CRC byte are both received as zero. The all-zero rule
 comes first, before any correction. It is there because an all-zero overhead,
 which a dead or idle line produces, lies one bit away from a valid overhead on
-slots 37, 38 and 61 (Cn 8, Cn 1 and Cn 64), and would otherwise be taken as a
-container full of data. A good or corrected overhead whose phase is above its
-Cn is treated as phase 0.
+slots 37 and 38 (Cn 8 and Cn 1), and would otherwise be taken as a container
+full of data. When NCH is 61 or more, slot 61 (Cn 64) is a third such slot.
+A good or corrected overhead whose phase is above its Cn is treated as
+phase 0.
 
 For an uncorrectable overhead on a channel slot, the deframer keeps the
 channel's previous Cn for this container, takes no frame start from it, adds
@@ -408,12 +413,12 @@ bytes (8'h00). Both ends find them with the same accumulator:
        else:         byte j is a stuff byte
 
 The data bytes carry the channel's client bytes in order. For example, with
-Cn 35 and P 298, the data bytes are payload bytes 9, 18, 26, 35, 43, 52, 60,
-69, 77, 86, 94, 103, 111, 120, 128, 137, 145, 154, 162, 171, 179, 188, 196,
-205, 213, 222, 230, 239, 247, 256, 264, 273, 281, 290 and 298, 35 in all.
-Byte 9 is the high byte of word 6, byte 18 the low byte of word 10 and byte
-298 the low byte of word 150. With Cn 32 the first data bytes are 10, 19 and
-28. An off channel sends Cn 0, phase 0 and only stuff bytes.
+Cn 35 and P 392, the data bytes are payload bytes 12, 23, 34, 45, 56, 68, 79,
+90, 101, 112, 124, 135, 146, 157, 168, 180, 191, 202, 213, 224, 236, 247, 258,
+269, 280, 292, 303, 314, 325, 336, 348, 359, 370, 381 and 392, 35 in all.
+Byte 12 is the low byte of word 7, byte 23 the high byte of word 13 and byte
+392 the low byte of word 197. With Cn 32 the first data bytes are 13, 25 and
+37. An off channel sends Cn 0, phase 0 and only stuff bytes.
 
 Phase
 -----
@@ -424,7 +429,7 @@ tin_sync at ingress), or 0 when none of them does. It counts data bytes, not
 payload bytes.
 
 For example an E1 channel sends Cn 32, and its third data byte is a timeslot
-0. The phase is 3, and that byte is payload byte 28, the low byte of word 15.
+0. The phase is 3, and that byte is payload byte 37, the high byte of word 20.
 The next frame starts 32 bytes later, which falls in the next container.
 A VC-12 channel with Cn 35 has a frame start in only about one container in
 four. In the others no data byte is a V5 and the phase is 0.
@@ -476,12 +481,20 @@ The receiver handles a configuration slot as follows.
    write to a register that is not writable, and an unknown opcode are
    answered with 0xFF, the address and data 0, and change nothing.
 
+Note that the RTL as built does not apply the limit of 37 in K. The deframer
+and config_port compare count with floor(P / 8), which is 49 at NCH = 48, so
+the chip executes a configuration slot with a count of 38 to 49 and rejects
+only a count above 49. A host that sends at most 37 packets per frame sees no
+difference.
+
 Responses leave in request order in slot NCH of the following line transmit
 frames. The count of a transmit frame is the number of responses queued when
 that frame's overhead is formed, at most 16. A host that never has more than
 16 requests unanswered loses none.
 
-Examples, at NCH = 63 (bytes in order, hexadecimal):
+The packet bytes do not depend on NCH, except for data that reports it. The
+examples below are in hexadecimal, in byte order, and the NCH_REG response is
+the one at NCH = 48.
 
 =====================================  ===========================
 Packet                                 Bytes 0 to 7
@@ -490,6 +503,8 @@ read CHIP_ID                           02 00 00 00 00 00 00 FD
 its response                           82 00 00 4C 4D 00 01 14
 write 3 (VC-12) to CHANNEL_MODE[5]     01 01 05 00 00 00 03 56
 its response                           81 01 05 00 00 00 03 DC
+read NCH_REG                           02 00 01 00 00 00 00 9F
+its response (NCH = 48)                82 00 01 00 00 00 30 85
 seven zero bytes and their CRC         00 00 00 00 00 00 00 44
 =====================================  ===========================
 
@@ -520,7 +535,7 @@ is 32 bits and stops at all ones.
    * - 0x0001
      - NCH_REG
      - RO
-     - NCH (63)
+     - NCH (48)
      - number of channels
    * - 0x0002
      - CONTROL
@@ -584,8 +599,8 @@ is 32 bits and stops at all ones.
        uncorrectable egress overheads, 3 store overflow or underrun events in
        either direction
 
-Channel c runs from 0 to NCH - 1, so at NCH = 63 the listed addresses end at
-0x013E, 0x023E and 0x10FB. CHANNEL_MODE reads back the value last written at
+Channel c runs from 0 to NCH - 1, so at NCH = 48 the listed addresses end at
+0x012F, 0x022F and 0x10BF. CHANNEL_MODE reads back the value last written at
 once, even before it takes effect. A write to CONTROL with a bit at 1 arms a
 256-cycle reset pulse of that domain (see Reset behaviour at the ports), and a
 write while that bit's pulse is armed or running is answered and otherwise

@@ -134,10 +134,10 @@ Cn is at most 64 and at most the fill at the sample, so the positioner never
 reads a byte that has not been written. A received Cn above 64 is treated as
 an uncorrectable overhead. The CRC starts from 0xFF, so an all-zero overhead
 never passes the check, and the receiver rejects one before it tries any
-correction, because on slots 37, 38 and 61 it lies one bit away from a valid
-overhead. A single-bit error in word 0 or the CRC byte is
-corrected from the syndrome, because a T1 channel that alternates Cn 24 and 25
-would otherwise lose a byte on every bit error.
+correction, because on slots 37 and 38 (and on slot 61 when NCH is 61 or
+more) it lies one bit away from a valid overhead. A single-bit error in word 0
+or the CRC byte is corrected from the syndrome, because a T1 channel that
+alternates Cn 24 and 25 would otherwise lose a byte on every bit error.
 
 
 Justification filter and phase
@@ -815,6 +815,13 @@ effect on a user of the chip.
      - That start is not marked on the tributary bus, and the channel
        realigns at the next valid phase. Only a corrupt or misaligned line
        brings three starts in one window.
+   * - The configuration slot takes up to floor(P / 8) packets, 49 at the
+       built 48 channels, where the interface specification allows
+       min(37, floor(P / 8)). The deframer and config_port compare the count
+       with floor(P / 8) alone.
+     - A frame with 38 to 49 packets is executed and answered instead of
+       rejected and counted in PACKET_ERRORS. No testbench run sends more
+       than 37 packets.
    * - The TAP has no boundary-scan register.
      - Board interconnect cannot be tested through JTAG.
    * - The twelve testbench runs take 90 to 127 s together.

@@ -119,6 +119,7 @@ Slow corner (1.08 V, 125 C) with 5% derates unless a row says otherwise.
 |---|---|---|
 | DROPPED_BYTES leaves out bytes that trib_rx drops at a full input FIFO | the counter counts the bytes popped while the state memories initialize, and trib_rx holds back its push while the FIFO is full, so a byte that arrives then is lost without a count | a tributary bus that runs faster than the core drains it loses bytes that no register counts; the store alarms still show the channel's trouble |
 | The deframer loses a third unpredicted client frame start within one store window | it holds two pending starts per window | that frame start is not marked on the tributary bus, and the channel realigns at the next valid phase; it takes a corrupt or misaligned line to bring three starts in one window |
+| The configuration slot accepts up to floor(P / 8) packets, not min(37, floor(P / 8)) | the deframer and config_port compare the count with floor(P / 8) alone; at 63 channels both are 37, at the built 48 channels the RTL takes up to 49 (seen in a Verilator run of the chip top, where counts of 38 and 49 were executed and only 50 was rejected) | a host that sends 38 to 49 packets in one frame has them executed and answered, where the interface specification says the frame is rejected and PACKET_ERRORS counts it; the testbench never sends more than 37, so no bench run covers it |
 | The TAP has no boundary-scan register | the plan gives the TAP IDCODE and the BIST and scan controls only | board interconnect cannot be tested through JTAG (no EXTEST or SAMPLE) |
 | The twelve testbench runs take 90 to 127 s together | the workload runs sweep every channel over whole line frames | above the 40 s that sign-off advises for repeated runs, so gate simulation and mutation testing are slow |
 | The 2P SRAMs' B_MEN comes through the read/write collision compare | the enable is gated combinationally, about 1.8 ns of logic | it stays one of the longer SRAM input paths; the new SRAM pin buffers give it a driver at the pin |
