@@ -289,3 +289,29 @@ when that run passes, and the result is kept in its run record.
        Verilator with Liberty models.
      - ``make mbist-gate-icarus`` and ``make mbist-gate-broken``
 
+   * - I-9
+     - The tree builder gave 634 clock nets a double-spacing rule, and
+       global route could not remove its overflow (stopped after 45
+       minutes).
+     - serious
+     - The tree is built without the rule.
+     - fifth_flow: zero overflow in 2 min 13 s on the same database
+   * - I-10
+     - Placement estimates draw clock nets straight through the SRAM band
+       across the core's middle. Gates whose registers lie on both sides
+       of a memory were routed round it, and the config_port queue entries
+       came 1.3 ns late at global route.
+     - serious
+     - A copy of each such gate for each side of the memory row, and the
+       tree balanced and repaired on global-route parasitics.
+     - fifth_flow: func registers within 0.38 ns of the mean at slow on
+       the global route's parasitics, insertion 2.81 ns
+   * - I-11
+     - The configuration slot accepts up to floor(P / 8) packets (49 at 48
+       channels) where the interface specification allows
+       min(37, floor(P / 8)).
+     - minor
+     - Listed as a known weakness of the frozen RTL. The testbench sends
+       at most 37 packets, so no bench run covers it.
+     - a Verilator run of the chip top with counts of 38, 49 and 50 (the
+       last alone rejected)
