@@ -82,24 +82,24 @@ GATE_SDF := $(GATE_SIM)/sdf/lodestar_slow.sdf $(GATE_SIM)/sdf/lodestar_fast.sdf
 
 .PHONY: scan-shift-broken mbist-gate mbist-gate-icarus mbist-gate-broken sdf
 
-scan-shift: scripts/scan_shift.sh $(BUILD)/6_final.v
+scan-shift: scripts/scan_shift.sh scripts/gate_common.sh $(BUILD)/6_final.v
 	SCAN_BUILD=$(GATE_SIM)/scan scripts/scan_shift.sh $(BUILD)/6_final.v $(BUILD)/scan_chains.txt
 
-scan-shift-broken: scripts/scan_shift.sh $(BUILD)/6_final.v
+scan-shift-broken: scripts/scan_shift.sh scripts/gate_common.sh $(BUILD)/6_final.v
 	SCAN_BUILD=$(GATE_SIM)/scan scripts/scan_shift.sh --broken $(BUILD)/6_final.v $(BUILD)/scan_chains.txt
 
 # Full bench, Liberty-derived cell models, Verilator
-mbist-gate: scripts/gate_mbist.sh $(BUILD)/6_final.v
+mbist-gate: scripts/gate_mbist.sh scripts/gate_common.sh $(BUILD)/6_final.v
 	GATE_BUILD=$(GATE_SIM)/mbist scripts/gate_mbist.sh $(BUILD)/6_final.v mbist
 
 # BIST through the TAP alone, kit cell models, Icarus
-mbist-gate-icarus: scripts/gate_mbist.sh $(BUILD)/6_final.v
+mbist-gate-icarus: scripts/gate_mbist.sh scripts/gate_common.sh $(BUILD)/6_final.v
 	GATE_BUILD=$(GATE_SIM)/mbist GATE_TIME_LIMIT=3600 scripts/gate_mbist.sh --kit-models \
 	  --simulator icarus $(BUILD)/6_final.v
 
 # The same with port B of one macro held at zero: passes only when that
 # engine alone fails
-mbist-gate-broken: scripts/gate_mbist.sh $(BUILD)/6_final.v
+mbist-gate-broken: scripts/gate_mbist.sh scripts/gate_common.sh $(BUILD)/6_final.v
 	GATE_BUILD=$(GATE_SIM)/mbist GATE_TIME_LIMIT=3600 scripts/gate_mbist.sh --kit-models \
 	  --simulator icarus --broken $(BUILD)/6_final.v
 
@@ -110,10 +110,13 @@ $(GATE_SDF) &: $(BUILD)/6_final.odb $(GATE_SPEF) scripts/write_sdf.tcl $(SETUP) 
 	  || { tail -20 $(LOGS)/write_sdf.log; exit 1; }
 
 # Scan shift and BIST with the slow or the fast SDF, Icarus. Both commands
-# run, and the target fails when either does. Icarus's SDF reader stops at
-# the SRAMs' bus-bit IOPATH entries, so these fail today and are not among
-# the sign-off steps.
-gate-sdf-%: $(GATE_SIM)/sdf/lodestar_%.sdf scripts/scan_shift.sh scripts/gate_mbist.sh
+# run, and the target fails when either does. The Icarus copy of the SDF
+# merges each SRAM bus's bit paths into one path (the models' own paths are
+# per bus), and leaves out wire delays, COND paths (each has a plain path
+# on the same pins) and timing checks, which Icarus does not run. Each run
+# takes 35 to 45 minutes, so these are not among the sign-off steps.
+gate-sdf-%: $(GATE_SIM)/sdf/lodestar_%.sdf scripts/scan_shift.sh scripts/gate_mbist.sh \
+  scripts/gate_common.sh
 	status=0; \
 	SCAN_BUILD=$(GATE_SIM)/scan SCAN_TIME_LIMIT=7200 scripts/scan_shift.sh --simulator icarus \
 	  --sdf $< $(BUILD)/6_final.v $(BUILD)/scan_chains.txt || status=1; \

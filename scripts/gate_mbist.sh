@@ -3,6 +3,7 @@
 #   [--tap-bench] [--broken] [--sdf FILE] [NETLIST [RUN]]
 
 cd "$(dirname "$0")/.." || exit 1
+. scripts/gate_common.sh
 
 models=liberty
 simulator=verilator
@@ -27,8 +28,6 @@ out=${GATE_BUILD:-build/scansim/gate}
 seed=${GATE_SEED:-1}
 threads=${GATE_THREADS:-3}
 time_limit=${GATE_TIME_LIMIT:-1200}
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-sram=$kit/sg13g2_sram/verilog
 
 # The full bench does not build in Icarus (its model package has unpacked
 # structs), so Icarus runs the memory BIST through the TAP alone.
@@ -38,23 +37,10 @@ variant=${simulator}_$models
 [ -n "$sdf" ] && variant=${variant}_$(basename "$sdf" .sdf)
 [ $broken -eq 1 ] && variant=${variant}_broken
 [ $bench = tap ] && run=mbist
+verdict_name="gate-level $run, $variant"
 
-fail() {
-    echo "ERROR $*"
-    echo "gate-level $run, $variant: FAIL"
-    exit 1
-}
-
-case $simulator in
-    verilator|icarus) ;;
-    *) fail "unknown simulator '$simulator'" ;;
-esac
-if [ -n "$sdf" ]; then
-    [ $simulator = icarus ] || fail "SDF runs need --simulator icarus"
-    [ $models = kit ] || fail "SDF runs need --kit-models, the Liberty-derived models have no timing paths"
-    [ -f "$sdf" ] || fail "missing $sdf"
-    sdf=$(cd "$(dirname "$sdf")" && pwd)/$(basename "$sdf")
-fi
+check_simulator
+check_sdf needs-kit-models
 for file in "$netlist" $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v $kit/sg13g2_io/verilog/sg13g2_io.v \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v; do
@@ -82,10 +68,6 @@ elif [ $simulator = verilator ]; then
 else
     cells="tb/gate/bondpad.v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 fi
-memories="$kit/sg13g2_io/verilog/sg13g2_io.v \
-    $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
-    $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 if [ $bench = tap ]; then
     top=mbist_tap_tb
     benches=tb/gate/mbist_tap_tb.v
@@ -117,49 +99,12 @@ else
         $cells $memories "$netlist" $benches > $out/build.log 2>&1 \
         || fail "build failed or timed out, see $out/build.log"
 
-    # Icarus drops the kit's ifnone edge paths and copies the delayed nets
-    # of timing checks from their pins. Anything else it reports stops here.
-    unexpected=$(grep -v -e 'sorry: ifnone with an edge-sensitive path is not supported' \
-        -e 'warning: Timing checks are not supported' $out/build.log | grep -c -i 'sorry\|error')
-    [ "$unexpected" -eq 0 ] || fail "$unexpected unexpected lines in $out/build.log"
+    check_icarus_build $out/build.log
     echo "icarus: $(grep -c 'ifnone with an edge-sensitive' $out/build.log) ifnone edge paths dropped"
     command="vvp -n $out/$top.vvp"
     if [ -n "$sdf" ]; then
-        # Icarus copy of the SDF. Icarus looks every INTERCONNECT pin up by
-        # name in the flat top scope and had read 2% of them after 14
-        # minutes, it rejects OpenSTA's COND expressions, and it has no timing
-        # checks. So only the unconditional cell paths are kept. Note that its
-        # parser also stops at the SRAM paths to bus bits (IOPATH A_CLK
-        # A_DOUT[0]), which the run reports and fails on.
-        awk '
-            /^ \(CELL$/ { inside = 1; count = 0; has_path = 0 }
-            inside && /^  \(TIMINGCHECK$/ { skipping = 1; checks++ }
-            skipping { if (/^  \)$/) skipping = 0; next }
-            inside && /^ *\(INTERCONNECT / {
-                wires++
-                value = $4
-                gsub(/[()]/, "", value)
-                split(value, triple, "::")
-                if (triple[2] + 0 > largest) largest = triple[2] + 0
-                next
-            }
-            inside && /^ *\(COND / { conditions++; getline; next }
-            inside && /^ *\(IOPATH / { paths++; has_path = 1 }
-            inside {
-                block[++count] = $0
-                if (/^ \)$/) {
-                    if (has_path) for (line = 1; line <= count; line++) print block[line]
-                    inside = 0
-                }
-                next
-            }
-            { print }
-            END {
-                printf "sdf: %d cell paths kept, %d conditional paths, %d wire delays (largest %.3f ns)" \
-                    " and %d timing check blocks left out\n", paths, conditions, wires, largest, checks \
-                    > "/dev/stderr"
-                if (paths == 0) exit 1
-            }' "$sdf" > $out/cells.sdf 2> $out/sdf.log || fail "no cell paths in $sdf"
+        shared_pins "$netlist" $out/shared_pins || fail "no pin list from $netlist"
+        icarus_sdf "$sdf" $out/cells.sdf $out/shared_pins 2> $out/sdf.log || fail "no Icarus copy of $sdf, see $out/sdf.log"
         cat $out/sdf.log
         command="$command +sdf=$out/cells.sdf"
     fi
@@ -183,16 +128,7 @@ status=$?
 echo "run $run $(($(date +%s) - built)) s"
 [ $status -eq 124 ] && fail "run $run passed the $time_limit s limit, see $out/$run.log"
 
-# Icarus reports "Cannot find core in scope" for an instance with a dot in
-# its flat name, then finds it under the whole name and annotates it, as a
-# probe with such names showed. Those lines are counted apart, and any
-# other message fails the run.
-if [ -n "$sdf" ]; then
-    dotted=$(grep -c '^SDF ERROR: .*: Cannot find [^ .]* in scope [^ ]*\.$' $out/$run.log)
-    sdf_messages=$(grep '^SDF ERROR\|^SDF WARNING' $out/$run.log | grep -c -v ': Cannot find [^ .]* in scope [^ ]*\.$')
-    echo "sdf: $dotted dotted instance names looked up twice, $sdf_messages other annotation messages"
-    [ "$sdf_messages" -eq 0 ] || fail "the SDF was not annotated in full, see $out/$run.log"
-fi
+[ -n "$sdf" ] && check_sdf_messages $out/$run.log
 
 # Verdict
 grep -m 5 '^ERROR' $out/$run.log

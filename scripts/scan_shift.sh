@@ -3,6 +3,8 @@
 #   [--simulator verilator|icarus] [--sdf FILE] [NETLIST [CHAIN_FILE]]
 
 cd "$(dirname "$0")/.." || exit 1
+. scripts/gate_common.sh
+verdict_name="scan shift"
 
 broken=0
 simulator=verilator
@@ -21,24 +23,9 @@ netlist=${1:-${SCAN_NETLIST:-build/lodestar/6_final.v}}
 chain_file=${2:-${SCAN_CHAINS:-build/lodestar/scan_chains.txt}}
 out=${SCAN_BUILD:-build/scansim}
 seed=${SCAN_SEED:-1}
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-sram=$kit/sg13g2_sram/verilog
 
-fail() {
-    echo "ERROR $*"
-    echo "scan shift: FAIL"
-    exit 1
-}
-
-case $simulator in
-    verilator|icarus) ;;
-    *) fail "unknown simulator '$simulator'" ;;
-esac
-if [ -n "$sdf" ]; then
-    [ $simulator = icarus ] || fail "SDF runs need --simulator icarus"
-    [ -f "$sdf" ] || fail "missing $sdf"
-    sdf=$(cd "$(dirname "$sdf")" && pwd)/$(basename "$sdf")
-fi
+check_simulator
+check_sdf
 for file in "$netlist" "$chain_file" $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $kit/sg13g2_io/verilog/sg13g2_io.v $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v; do
     [ -f "$file" ] || fail "missing $file"
@@ -185,10 +172,6 @@ plusargs="+seed=$seed"
 while read -r chain length falling cycles; do
     plusargs="$plusargs +length$chain=$length +cycles$chain=$cycles"
 done < $out/chains/table
-memories="$kit/sg13g2_io/verilog/sg13g2_io.v \
-    $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
-    $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 start=$(date +%s)
 if [ $simulator = verilator ]; then
     timeout 1800 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -DFUNCTIONAL \
@@ -215,55 +198,12 @@ else
         $kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
         $memories "$netlist" tb/gate/scan_shift_plain_tb.v $annotation > $out/build.log 2>&1 \
         || fail "build failed or timed out, see $out/build.log"
-    unexpected=$(grep -v -e 'sorry: ifnone with an edge-sensitive path is not supported' \
-        -e 'warning: Timing checks are not supported' $out/build.log | grep -c -i 'sorry\|error')
-    [ "$unexpected" -eq 0 ] || fail "$unexpected unexpected lines in $out/build.log"
+    check_icarus_build $out/build.log
     command="vvp -n $out/scan_shift_tb.vvp"
     if [ -n "$sdf" ]; then
-        # Icarus copy of the SDF. Icarus looks every INTERCONNECT pin up by
-        # name in the flat top scope and had read 2% of them after 14
-        # minutes, it rejects OpenSTA's COND expressions, and it has no timing
-        # checks. So only the unconditional cell paths are kept. Note that its
-        # parser also stops at the SRAM paths to bus bits (IOPATH A_CLK
-        # A_DOUT[0]), which the run reports and fails on. The lockup
-        # latch is simulated through its model with a fixed delay, so its
-        # entry goes too.
-        awk -v latches=$out/chains/latches '
-            BEGIN { while ((getline name < latches) > 0) latched[name] = 1 }
-            /^ \(CELL$/ { inside = 1; count = 0; has_path = 0 }
-            inside && /^  \(INSTANCE / {
-                name = $2
-                sub(/\)$/, "", name)
-                if (name in latched) { lockups++; inside = 0; dropping = 1; next }
-            }
-            dropping { if (/^ \)$/) dropping = 0; next }
-            inside && /^  \(TIMINGCHECK$/ { skipping = 1; checks++ }
-            skipping { if (/^  \)$/) skipping = 0; next }
-            inside && /^ *\(INTERCONNECT / {
-                wires++
-                value = $4
-                gsub(/[()]/, "", value)
-                split(value, triple, "::")
-                if (triple[2] + 0 > largest) largest = triple[2] + 0
-                next
-            }
-            inside && /^ *\(COND / { conditions++; getline; next }
-            inside && /^ *\(IOPATH / { paths++; has_path = 1 }
-            inside {
-                block[++count] = $0
-                if (/^ \)$/) {
-                    if (has_path) for (line = 1; line <= count; line++) print block[line]
-                    inside = 0
-                }
-                next
-            }
-            { print }
-            END {
-                printf "sdf: %d cell paths kept, %d conditional paths, %d wire delays (largest %.3f ns)" \
-                    " and %d timing check blocks left out, %d lockup latches\n", paths, conditions, wires, \
-                    largest, checks, lockups > "/dev/stderr"
-                if (paths == 0) exit 1
-            }' "$sdf" > $out/cells.sdf 2> $out/sdf.log || fail "no cell paths in $sdf"
+        shared_pins "$netlist" $out/shared_pins || fail "no pin list from $netlist"
+        icarus_sdf "$sdf" $out/cells.sdf $out/shared_pins $out/chains/latches 2> $out/sdf.log \
+            || fail "no Icarus copy of $sdf, see $out/sdf.log"
         cat $out/sdf.log
         command="$command +sdf=$out/cells.sdf"
     fi
@@ -272,22 +212,14 @@ built=$(date +%s)
 echo "build $((built - start)) s"
 
 # Shift, from a random start state in Verilator and from X in Icarus
-timeout ${SCAN_TIME_LIMIT:-900} $command $plusargs > $out/run.log 2>&1
+timeout ${SCAN_TIME_LIMIT:-900} stdbuf -oL $command $plusargs > $out/run.log 2>&1
 status=$?
 echo "simulation $(($(date +%s) - built)) s"
-grep -v -e '^- ' -e '^SDF' $out/run.log | grep -v 'finish called at'
+grep -v -e '^- ' -e '^SDF' -e '^sorry: multi-bit module path' -e '^     : using the LSB delay' $out/run.log \
+    | grep -v 'finish called at'
 [ $status -eq 124 ] && fail "simulation timed out"
 
-# Icarus reports "Cannot find core in scope" for an instance with a dot in
-# its flat name, then finds it under the whole name and annotates it, as a
-# probe with such names showed. Those lines are counted apart, and any
-# other message fails the run.
-if [ -n "$sdf" ]; then
-    dotted=$(grep -c '^SDF ERROR: .*: Cannot find [^ .]* in scope [^ ]*\.$' $out/run.log)
-    sdf_messages=$(grep '^SDF ERROR\|^SDF WARNING' $out/run.log | grep -c -v ': Cannot find [^ .]* in scope [^ ]*\.$')
-    echo "sdf: $dotted dotted instance names looked up twice, $sdf_messages other annotation messages"
-    [ "$sdf_messages" -eq 0 ] || fail "the SDF was not annotated in full, see $out/run.log"
-fi
+[ -n "$sdf" ] && check_sdf_messages $out/run.log
 verdict=$(grep -e '^SCAN SHIFT PASS$' -e '^SCAN SHIFT FAIL$' $out/run.log | tail -n 1)
 if [ $broken -eq 0 ]; then
     [ $status -eq 0 ] && [ "$verdict" = "SCAN SHIFT PASS" ] || fail "scan shift of $netlist"
