@@ -17,8 +17,10 @@ A_BIST_CLK on one clock leaf, A0 and A1 of one scan output mux), Icarus
 names every path by the pin that sorts first, so the copy uses that name.
 The copy keeps 144,071 cell paths and leaves out 79,642 COND paths (every
 such pin pair also has a plain path), 186,657 wire delays (up to 0.410 ns
-at slow) and 13,328 timing-check blocks. Icarus runs no timing checks in
-any case. A run fails on any SDF message other than the 16,532 notes on
+at slow) and 13,328 timing-check blocks. The wire delays are left out
+because Icarus had annotated 2% of them after 14 minutes, and it runs no
+timing checks in any case. In the scan runs the lockup latch's entry is
+left out too, since the scan bench models the latch with a fixed delay. A run fails on any SDF message other than the 16,532 notes on
 instance names that contain dots, which are still annotated.
 
 ===============================  ======  ==========  ============================================
