@@ -237,7 +237,8 @@ when that run passes, and the result is kept in its run record.
        late gated branches and the test muxes' inputs moved up the tree to
        trunk taps, the SRAM clock pins ahead of every register.
      - fourth_flow: func within 0.32 ns of the mean, insertion 2.88 ns;
-       scan modes 0.58 ns under the mean (open)
+       fifth_flow, on global-route parasitics: func within 0.38 ns,
+       insertion 2.81 ns, scan modes 0.53 ns under the mean (open)
    * - I-3
      - 2P SRAM B_DOUT nets loaded their pins over 64 fF, and SRAM A_BM and
        B_MEN inputs, driven by small gates from 200 um away, missed their
@@ -246,14 +247,19 @@ when that run passes, and the result is kept in its run record.
      - A fixed buffer in front of every SRAM signal pin before placement,
        20% slew and capacitance margins in repair from placement on, and no
        buf_1 among repair cells.
-     - fourth_flow (placement and tree only; the routed figures are open)
+     - fifth_flow: the ECO on the extracted wires found 17 slew and 15
+       capacitance misses and repaired them; the sign-off figure is open
    * - I-4
      - The worst setup path (config_port fetch_index to staged_crc, an
        a221oi_1 driving 113 fF) came from config_port's queue and CRC logic
        spread over the core.
      - minor
-     - To be read again once I-1 to I-3 have routed; no change yet.
-     - open
+     - Read again in the new flow: a fresh global route of the repaired
+       database read -1.061 ns on fetch_index[1] to staged_crc[1], an
+       o21ai_1 driving 202 fF round the SRAM band. The ECO on the
+       extracted wires took setup to +0.134 ns. No placement or RTL change
+       yet.
+     - fifth_flow (sign-off figure open)
    * - I-5
      - Sign-off's routing check counts the bond pads on TopMetal2 against
        the Metal5 limit and fails on any padded layout.
@@ -268,9 +274,11 @@ when that run passes, and the result is kept in its run record.
        Metal2 in the centre, then two ECO rounds and sign-off.
      - serious
      - One ECO stage in two sessions (func repair, then test-mode hold
-       repair and the route). The placement's answer to the crowded centre
-       is still open.
-     - fourth_flow (global route did not converge with the new tree; open)
+       repair and the route), and the tree without its double-spacing
+       rule. The placement of the crowded centre is unchanged.
+     - fifth_flow: global route 6 min without overflow, detailed route
+       0 violations after 8 passes in 39 min; the wall time of make signoff
+       is open
    * - I-7
      - The north and south VSS pads' straps stopped at the VDD ring, so they
        fed the core only through the pad rails and carried 8.1% and 10.6%

@@ -123,6 +123,88 @@ staged_crc[1], where an o21ai_1 drives 202 fF with a 3.0 ns edge through
 a repeater that repair had placed across the band. The ECO stage repairs
 on the extracted wires, which see the detour.
 
+The build
+---------
+
+The build ran every stage from synthesis in ``build/`` with 8 threads
+(``make gds``), with the flow as committed in 4e284c9. Placement on the new
+grid gave the fourth trial's figures exactly, and the tree, test-hold and
+global-route stages gave the last column above exactly.
+
+=====================  ========  ============================================================
+Stage                  Time      Result
+=====================  ========  ============================================================
+synthesis to grid      6 min
+placement              29 min    70,454 cells, 1,401,954 um2, setup +0.128 ns (ideal clocks)
+clock tree             9 min     372 gate copies; setup +0.100 ns, hold +0.030 ns after repair
+test-mode hold         4.5 min   hold -0.378 ns in test mode before repair, +0.030 after
+global route           6 min     no overflow; setup -0.251 ns and hold +0.032 ns after repair
+route preparation      7 min     test-mode hold +0.014 ns; no overflow (Metal2 37.4%, Metal3 35.3%)
+detailed route         49 min    35,852 violations after the first pass, 0 after the 8th
+                                 (39 min in the router); 31 nets over the antenna ratio
+extraction and report  2 min     setup -0.594 ns (TNS -4.86 ns), hold -0.094 ns
+ECO, func session      3 min     17 slew, 8 fanout and 15 capacitance misses repaired, 783 setup
+                                 endpoints and 46 hold endpoints; setup +0.134 ns, hold +0.030
+                                 ns on estimates for the changed nets; 76,852 cells
+ECO, test session      56 min    test-mode hold already +0.030 ns, so no buffer; detailed
+                                 route of the changes in 8 min, then three antenna rounds
+                                 (38, 3 and 0 nets over the ratio), fillers
+final database, GDS    12 min
+extraction, report     4 min     setup +0.043 ns, hold +0.030 ns on the final wires
+=====================  ========  ============================================================
+
+The router's first pass left 35,852 violations, most of them Metal2
+spacing and shorts (17,011) and Metal3 (7,441), in the band gaps that the
+congestion map shows (``fifth_congestion.png``). The third route had
+needed 22 passes and 2 h 50 min; this one took 8 passes and 39 minutes.
+Layer adjustments and tracks are the third route's. What changed on the
+way is the placement (SRAM pin buffers, fourth trial), the tree, and the
+spacing rule, now off the 634 tree nets. We did not route with only one of
+them changed, so the share of each is not known.
+
+.. image:: fifth_congestion.png
+   :width: 400
+
+.. image:: fifth_flow.png
+   :width: 400
+
+The final database (``make image STAGE=6_final``): cells green, SRAMs
+yellow, the keep-out hatched in the northeast corner.
+
+Sign-off
+--------
+
+A whole ``signoff run --record`` was started on this GDS at 22:21 with 10
+jobs. When this record was written its timing checks had reported:
+
+==========  ==========================  ==========================
+Mode        setup WNS (ns), slow         hold WNS (ns), fast
+==========  ==========================  ==========================
+func        +0.043                      +0.030
+mbist       +0.043                      +0.030
+shift       +17.675                     +0.030
+capture     +17.675                     +0.030
+==========  ==========================  ==========================
+
+All 84 slack items of the four modes and three corners pass, and the
+check's one failure says that the slack row in ``signoff/pending`` has
+nothing left under it, so the row was removed. The figures equal the
+flow's own extraction of the ECO database to the picosecond. The
+electrical check fails on two items:
+
+* Fanout 16 against 8 at every corner on two tree root buffers,
+  clkbuf_0_core.jtag_tap.status_sync.clk and the root of a justification
+  gate copy. The tree builder gave each of them 16 level-4 buffers, and
+  the tree stage's database already has them so.
+* Capacitance 308.8 fF against 300 at slow on the nor2_2 that drives the
+  enable of pacer channel_rows[4]'s gate and its two copies below the
+  egress SRAM row, about 360 um away. We have not checked whether the
+  ECO's repair saw this net over its margin.
+
+Slew passes in every mode and corner, and the second ECO's SRAM pin
+misses are gone. The remaining checks (clocks, power, IR drop, DRC, LVS
+and the rest) had not reported.
+
 What failed or went unchecked
 -----------------------------
 

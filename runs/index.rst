@@ -327,6 +327,27 @@ corners. Ideal clocks before the clock tree, propagated after it.
      - not converged with the new tree
      - not run
      - 1,560,297
+   * - ``fifth_flow``, global route
+     - global route after repair
+     - -0.251 / -0.662
+     - +0.032
+     - 0
+     - not run
+     - 1,616,962
+   * - ``fifth_flow``, detailed route
+     - extracted, before the ECO
+     - -0.594 / -4.863
+     - -0.094
+     - 0
+     - 0 router violations after 8 passes
+     - 1,619,232
+   * - ``fifth_flow``, ECO func session
+     - ECO, estimates for changed nets
+     - +0.134 / 0
+     - +0.030
+     - 0
+     - not run
+     - 1,620,540
 
 From ``rc_correlation`` on, every figure is at sign-off's corner RC
 (capacitance times 1.12 at slow and 0.88 at fast); the rows above it are at
@@ -334,6 +355,7 @@ the kit's nominal RC, which read setup about 0.46 ns better than sign-off.
 
 ``signoff.csv`` holds the figures of the last recorded whole sign-off run,
 written by ``signoff run --record`` (the second ECO's run).
+``gate_sdf.rst`` records the gate simulations with SDF.
 ``flow_checks.rst`` records the flow's own checks on bad inputs, and
 ``channel_count.rst`` the choice of 48 channels. The first, second and
 third placements were made at 63 channels, the later rows at 48. Every

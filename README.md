@@ -7,7 +7,7 @@ of the line frame, with the number of client bytes per container chosen from
 the fill of the channel's elastic store. The chip is one flat level in IHP
 SG13G2 with a 75-pad ring, eight SRAM macros and a core clock of 116.64 MHz.
 
-<img src="runs/second_route.png" width="320" alt="Routed design">
+<img src="runs/fifth_flow.png" width="320" alt="Routed design, fifth flow">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -28,8 +28,7 @@ and routing, whose top layer item counts the bond pads on TopMetal2 and
 is a tool item. DRC and LVS passed. The figures in the table below are
 from that run unless a row names another.
 
-The flow has since changed at the causes of those misses, and the new
-flow has run only as far as the clock tree (`runs/fourth_flow.rst`):
+The flow has since changed at the causes of those misses:
 
 - Every timing step now uses sign-off's corner RC. On the same routed
   database, the flow's 20 worst setup and 20 worst hold endpoints equal
@@ -40,25 +39,31 @@ flow has run only as far as the clock tree (`runs/fourth_flow.rst`):
 - Every SRAM signal pin has its own fixed buffer in front of it, so the
   2P outputs drive one short net and every SRAM input has its driver at
   the pin.
-- The core_clk tree is rebuilt. At the tree stage, register arrivals at
-  slow are within 0.32 ns of the mean in func and mbist (they spread 1.46
-  ns before), insertion is 2.88 ns and the SRAMs are clocked first. The
-  scan modes still spread 0.58 ns under the mean, against 0.5.
+- The core_clk tree is rebuilt without the tree builder's double-spacing
+  rule, which had kept global route from converging. Clock gates whose
+  registers lie on both sides of an SRAM row get a copy for each side,
+  and the tree is balanced and repaired on global-route parasitics, since
+  placement estimates miss the detours round the SRAM band. On the global
+  route's parasitics the func registers lie within 0.38 ns of the mean at
+  slow with 2.81 ns of insertion; the scan modes reach 0.53 ns under the
+  mean, against 0.5 (`runs/fifth_flow.rst`).
 - The north and south VSS pads now reach the VSS ring by their own
   straps. The grid report found them carrying 8.1% and 10.6% of the VSS
   current, and the grid stage with the fix gives about 17% and 23%.
 - The three ECO rounds are one ECO stage of two sessions (func repair,
-  then test-mode hold repair and the route). It has run on the third
-  route's database but not on a database of the new flow.
+  then test-mode hold repair and the route).
 
-Open in the new flow: global route with the new tree did not reach zero
-overflow in 239 extra iterations (45 minutes), the repair at global route with 20% margins is too slow
-(19,000 of 76,295 nets in an hour), and the routability-driven placement
-had no effect on the crowded centre. Until those are closed, `make
-signoff` from a clean checkout has not run end to end, and its wall time
-is not known. The earlier flow's stages took 2 h 50 min for detailed
-route at 14 threads, 2 h 10 min for two ECO rounds and 2 h 34 min for the
-whole sign-off run.
+The new flow then built the design from synthesis to GDS (`runs/fifth_flow.rst`,
+flow 4e284c9, 8 threads, about 3 h 20 min in all): placement 29 min, tree
+9 min, global route 6 min without overflow, detailed route 49 min with 0
+violations after 8 passes (the third route took 22 passes and 2 h 50 min),
+the ECO 59 min and the GDS 12 min. On the final wires setup is +0.043 ns at
+slow and hold +0.030 ns at fast. A whole sign-off run of that GDS was
+started; when this was committed its slack check had passed every mode and
+corner with the same figures, and its electrical check had failed on two
+tree root buffers with a fanout of 16 and one enable net at 308.8 fF (both
+in `signoff/pending`). The rest of that run, and so its verdict and the
+wall time of `make signoff` from a clean checkout, were still to come.
 
 Sign-off's routing check counts the chip's ports against Metal5 and fails
 on any padded layout, since the kit puts the bond pads on TopMetal2. The
@@ -91,9 +96,9 @@ Slow corner (1.08 V, 125 C) with 5% derates unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.573 ns | setup WNS -0.320 ns (11 endpoints, 1.303 ns in all) in func and mbist, after the second ECO | signoff slack, `runs/second_eco.rst`, RTL d435bf0, flow ace4ea2 |
-| Setup uncertainty | 0.26 ns | applied in every mode; signoff sdc passes | same run |
-| Hold uncertainty | 50 ps | applied; hold passes in every mode and corner, worst +0.040 ns | same run |
+| Core clock | 8.573 ns | new flow: setup WNS +0.043 ns in func and mbist at slow, hold +0.030 ns at fast, every mode and corner passes (the second ECO had -0.320 ns on 11 endpoints) | signoff slack of the run in progress, `runs/fifth_flow.rst`, flow 4e284c9; earlier `runs/second_eco.rst`, flow ace4ea2 |
+| Setup uncertainty | 0.26 ns | applied in every mode; signoff sdc passes | signoff sdc, `runs/second_eco.rst`, flow ace4ea2 |
+| Hold uncertainty | 50 ps | applied; hold passes in every mode and corner, worst +0.040 ns (new flow +0.030 ns) | same run; new flow as above |
 | Line receive input delay | 5.8 ns | constrained from the clock pin; signoff sdc and slack pass on every lrx port | same run |
 | Line transmit output delay | 5.1 ns | constrained against the forwarded ltx_clk; no ltx port among signoff's slack misses | same run |
 | Tributary input and output delay | 24 ns and 26 ns | constrained from the clock pin; signoff sdc passes, no trib port among the slack misses | same run |
@@ -103,14 +108,14 @@ Slow corner (1.08 V, 125 C) with 5% derates unless a row says otherwise.
 | Full rate, both directions | 100% | full_rate_pct 100.0; the twelve runs also pass in gate simulation of the final netlist | signoff bench and gatesim, same run |
 | Line and branch coverage | 90% | coverage passes at the frozen RTL (97.9% of lines, 95.8% of branches at commit 0f4d120) | signoff coverage, same run |
 | Scan | 8 chains | 8 chains of 1,625 to 1,627 flops (13,012 scan flops and one lockup latch); shift simulation of the netlist passes on all 8 chains in Verilator | `make scan-shift` on the trial third ECO netlist |
-| Memory BIST on the netlist | every SRAM, both 2P ports | status 001 through the TAP in Icarus with the kit's cell models, and in the bench's mbist run in Verilator with Liberty models; with one 2P port B held at zero only that engine fails. Verilator with the kit's models fails, because it turns the kit flop primitive's clock rows into blocking assignments and the SRAM models then sample after the edge. Gate simulation with SDF was not achieved: Icarus's SDF reader stops at the SRAMs' bus-bit IOPATH entries | `make mbist-gate mbist-gate-icarus mbist-gate-broken`, same netlist |
+| Memory BIST on the netlist | every SRAM, both 2P ports | status 001 through the TAP in Icarus with the kit's cell models, and in the bench's mbist run in Verilator with Liberty models; with one 2P port B held at zero only that engine fails. Verilator with the kit's models fails, because it turns the kit flop primitive's clock rows into blocking assignments and the SRAM models then sample after the edge. With SDF in Icarus, BIST through the TAP passes at slow and fast and scan shift at slow (fast not run); the Icarus copy of the SDF merges each SRAM bus's bit paths and leaves out wire delays, and Icarus runs no timing checks | `make mbist-gate mbist-gate-icarus mbist-gate-broken`, same netlist; `runs/gate_sdf.rst` |
 | Power at the workload | (reported) | 83.59 mW at typical in func on the workload run (internal 59.40, switching 24.17, leakage 0.02 mW; clock tree 32.72, pads 14.22, SRAMs 1.17 mW); glitch power left out | signoff power, same run |
 | Static IR drop per rail | 1.6% at workload power, 2% at 1.25 times | 0.30% on VDD and 0.39% on VSS; at 1.25 times 0.379% and 0.485% (worst VDD point at the core centre, worst VSS near the south edge); signoff ir passes | signoff ir and `make grid-report`, same run |
 | Supply pad currents | the four sides share the load | VDD pads 19.7 to 28.3%; VSS north and south pads only 8.1% and 10.6%, since their straps did not reach the VSS ring (fixed in the grid since, 17 to 23% at the grid stage) | `make grid-report`, same run |
 | Current density | 70% of DC limit | with currents times 1.25, worst strap a Metal1 rail segment at 40.9% of the DC limit, worst via TopVia1 at 4.6%, worst pad strap TopMetal2 at 8.9% | `make grid-report` on that run |
 | DRC and LVS | clean | both pass: LVS 27 items; DRC no counted marker in the density, main and extra decks (866 Pad.fR markers at the kit's bond pads on its I/O cells noted, not counted) | signoff lvs and drc, same run |
 | Antennas | ratio 200 | no net over the ratio | signoff antenna, same run |
-| Router violations | 0 | 0 after 22 passes, and 0 after each ECO's route and antenna rounds | `runs/third_route.rst`, `runs/second_eco.rst` |
+| Router violations | 0 | 0 after 22 passes, and 0 after each ECO's route and antenna rounds; the new flow: 0 after 8 passes in 39 min | `runs/third_route.rst`, `runs/second_eco.rst`; `runs/fifth_flow.rst`, flow 4e284c9 |
 | Placed cells | 32,000 (estimate) | 66,458 at placement, 73,729 after the tree, repairs and two ECO rounds (16,594 buffers), 1,516,436 um2; utilization 60.95% | `runs/second_eco.rst`, RTL d435bf0, flow ace4ea2, `make utilization` |
 
 ## Known weaknesses
