@@ -202,8 +202,19 @@ electrical check fails on two items:
   ECO's repair saw this net over its margin.
 
 Slew passes in every mode and corner, and the second ECO's SRAM pin
-misses are gone. The remaining checks (clocks, power, IR drop, DRC, LVS
-and the rest) had not reported.
+misses are gone.
+
+The clocks check passes port register skew in every mode and corner,
+which the second ECO had missed by 0.54 ns in the scan modes. It fails on
+clock-pin slew at typical: 41 of 13,013 register clock pins are over
+150 ps in every mode, worst 228.6 ps at trib_tx's tout_sync register
+beside the tributary output pads. The tree stage splits only leaves wider
+than 300 um, and the ECO no longer has the second ECO's split of slow
+leaf nets.
+
+Routing fails only on the top-layer item that ``signoff/pending`` lists as
+a tool item. Power and gate simulation passed. IR drop, DRC, LVS and the
+rest had not reported.
 
 What failed or went unchecked
 -----------------------------

@@ -60,9 +60,10 @@ violations after 8 passes (the third route took 22 passes and 2 h 50 min),
 the ECO 59 min and the GDS 12 min. On the final wires setup is +0.043 ns at
 slow and hold +0.030 ns at fast. A whole sign-off run of that GDS was
 started; when this was committed its slack check had passed every mode and
-corner with the same figures, and its electrical check had failed on two
-tree root buffers with a fanout of 16 and one enable net at 308.8 fF (both
-in `signoff/pending`). The rest of that run, and so its verdict and the
+corner with the same figures, its clocks check passed port register skew
+in every mode, the electrical check had failed on two tree root buffers
+with a fanout of 16 and one enable net at 308.8 fF, and the clocks check
+on 41 clock pins over 150 ps of slew at typical (all in `signoff/pending`). The rest of that run, and so its verdict and the
 wall time of `make signoff` from a clean checkout, were still to come.
 
 Sign-off's routing check counts the chip's ports against Metal5 and fails
@@ -102,10 +103,10 @@ Slow corner (1.08 V, 125 C) with 5% derates unless a row says otherwise.
 | Line receive input delay | 5.8 ns | constrained from the clock pin; signoff sdc and slack pass on every lrx port | same run |
 | Line transmit output delay | 5.1 ns | constrained against the forwarded ltx_clk; no ltx port among signoff's slack misses | same run |
 | Tributary input and output delay | 24 ns and 26 ns | constrained from the clock pin; signoff sdc passes, no trib port among the slack misses | same run |
-| Clock-pin slew | 150 ps at typical | passes since the first ECO's clock split (the second route had 287 pins over, up to 341 ps) | signoff clocks, same run |
-| Port register skew | signoff's clocks bar | 1.742 ns at slow and 1.207 ns at typical against 1.2 ns in shift and capture (99 and 2 of 12,923 registers); func and mbist pass | same run |
-| Clock spread per clock | (reported) | core_clk 2.384 to 4.154 ns at slow (SRAM pins 2.384 to 2.540), lrx_clk 2.017 to 2.445, trib_clk 1.872 to 2.235, tck 1.470 to 1.657; placement estimates | `make clock-report`, same database |
-| Full rate, both directions | 100% | full_rate_pct 100.0; the twelve runs also pass in gate simulation of the final netlist | signoff bench and gatesim, same run |
+| Clock-pin slew | 150 ps at typical | passed in the second ECO's run after its clock split; the new flow has 41 of 13,013 pins over, worst 228.6 ps | signoff clocks of the run in progress, `runs/fifth_flow.rst` |
+| Port register skew | signoff's clocks bar | new flow: passes in every mode and corner (the second ECO read 1.742 ns at slow against 1.2 ns in shift and capture) | signoff clocks of the run in progress, `runs/fifth_flow.rst` |
+| Clock spread per clock | (reported) | core_clk 2.384 to 4.154 ns at slow (SRAM pins 2.384 to 2.540), lrx_clk 2.017 to 2.445, trib_clk 1.872 to 2.235, tck 1.470 to 1.657; placement estimates | `make clock-report` on the second ECO database |
+| Full rate, both directions | 100% | full_rate_pct 100.0; the twelve runs also pass in gate simulation of the final netlist | signoff bench and gatesim, second ECO run; both pass again in the new flow's run |
 | Line and branch coverage | 90% | coverage passes at the frozen RTL (97.9% of lines, 95.8% of branches at commit 0f4d120) | signoff coverage, same run |
 | Scan | 8 chains | 8 chains of 1,625 to 1,627 flops (13,012 scan flops and one lockup latch); shift simulation of the netlist passes on all 8 chains in Verilator | `make scan-shift` on the trial third ECO netlist |
 | Memory BIST on the netlist | every SRAM, both 2P ports | status 001 through the TAP in Icarus with the kit's cell models, and in the bench's mbist run in Verilator with Liberty models; with one 2P port B held at zero only that engine fails. Verilator with the kit's models fails, because it turns the kit flop primitive's clock rows into blocking assignments and the SRAM models then sample after the edge. With SDF in Icarus, BIST through the TAP passes at slow and fast and scan shift at slow (fast not run); the Icarus copy of the SDF merges each SRAM bus's bit paths and leaves out wire delays, and Icarus runs no timing checks | `make mbist-gate mbist-gate-icarus mbist-gate-broken`, same netlist; `runs/gate_sdf.rst` |
