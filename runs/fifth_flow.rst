@@ -198,8 +198,10 @@ electrical check fails on two items:
   the tree stage's database already has them so.
 * Capacitance 308.8 fF against 300 at slow on the nor2_2 that drives the
   enable of pacer channel_rows[4]'s gate and its two copies below the
-  egress SRAM row, about 360 um away. We have not checked whether the
-  ECO's repair saw this net over its margin.
+  egress SRAM row, about 360 um away. On the first route's extraction the
+  net had 240 fF of wire behind a nor2_1, and the ECO's repair sized that
+  up to nor2_2. The ECO's route of the resized cell's net then gave it
+  300 fF of wire, which nothing judged again before sign-off.
 
 Slew passes in every mode and corner, and the second ECO's SRAM pin
 misses are gone.
