@@ -50,7 +50,7 @@ endef
 $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(eval $(call handoff_report,$(mode),$(corner)))))
 
 $(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
-	commit=$$(git rev-parse HEAD) && changes=$$(git status --porcelain) \
+	commit=$$(git rev-parse HEAD) && changes=$$(git status --porcelain -- . ':!runs/signoff.csv') \
 	  && if [ -n "$$changes" ]; then commit="$$commit dirty"; fi \
 	  && { echo "# Hand-off views of $(DESIGN), written by make handoff (flow/handoff.mk)"; \
 	       echo "# commit $$commit"; \
@@ -73,8 +73,9 @@ rebuild:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory $(BUILD)/6_final.gds
 
+# --record renews runs/signoff.csv from this run's figures: commit it after.
 signoff-run:
-	signoff run signoff/lodestar.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/lodestar.toml --record -j $(SIGNOFF_CORES)
 
 GATE_SIM ?= $(BUILD)/gatesim
 GATE_SPEF ?= $(ROUTED:.odb=.spef)
