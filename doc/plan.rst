@@ -2,7 +2,7 @@
 Lodestar-MAP specification
 ==========================
 
-Lodestar-MAP maps 63 tributary channels between a byte-wide channelized
+Lodestar-MAP maps 48 tributary channels between a byte-wide channelized
 tributary bus and a 16-bit line stream toward an external OTN framer. Each
 channel carries an E1, T1 or VC-12 signal in one fine-grain slot of the line
 stream. In every 125 us line frame the channel gets one container, and the
@@ -75,28 +75,35 @@ A line frame lasts 125 us and holds 77.76 MHz x 125 us = 9,720 words. It is
 divided into SLOTS = NCH + 1 word-interleaved slots, so frame word w belongs to
 slot w mod SLOTS and is word floor(w / SLOTS) of that slot's container. A
 container has L = floor(9720 / SLOTS) words and the words left over at the end
-of the frame are idle. At NCH = 63:
+of the frame are idle. At the built NCH = 48:
 
 ::
 
-   9,720 = 64 x 151 + 56
+   9,720 = 49 x 198 + 18
 
-Each container therefore has 151 words, two of overhead and 149 of payload, so
-P = 2 x 149 = 298 payload bytes, and the frame ends with 56 idle words. Slots 0
-to 62 carry channels 0 to 62 and slot 63 is the configuration channel. Its
-payload holds floor(298 / 8) = 37 packets of 8 bytes, which use 296 of the 298
-bytes.
+Each container therefore has 198 words, two of overhead and 196 of payload, so
+P = 2 x 196 = 392 payload bytes, and the frame ends with 18 idle words. Slots 0
+to 47 carry channels 0 to 47 and slot 48 is the configuration channel. Its
+payload has room for floor(392 / 8) = 49 packets of 8 bytes, of which 37 are
+used (see the packet limit below and Known weaknesses).
+
+At the planned NCH = 63 the same sums give 9,720 = 64 x 151 + 56: 151 words,
+P = 298 bytes, 56 idle words and floor(298 / 8) = 37 packets.
 
 A container can carry up to 64 client bytes per frame (512 kB/s), so the line
 never limits a channel. The tributary bus is the tighter limit. At one byte
 slot per trib_clk cycle and SLOTS slots per round, a channel gets
-19.44 MB/s / 64 = 303.75 kB/s, or 37.97 slots per line frame. VC-12 needs 140
+19.44 MB/s / 49 = 396.7 kB/s, or 49.6 slots per line frame, at NCH = 48
+(303.75 kB/s and 37.97 slots at NCH = 63). VC-12 needs 140
 bytes per 500 us, which is 280 kB/s or 35 bytes per frame, and E1 (256 kB/s)
 and T1 (200 kB/s) need less. The bus carries VC-12 at full rate as long as
 19.44 MB/s / (NCH + 1) is at least 280 kB/s, which holds up to NCH = 68.
 
-NCH is 63 as planned, to be confirmed against the first synthesis. The
-requirements accept 48 to 84 channels. These memories hold 64 channels (six
+The plan took NCH = 63, to be confirmed against the first synthesis. At 63
+channels the netlist placed at 68,606 cells, and at 48 at about 64,000 before
+scan stitching, the nearest to the estimate within the range below, so the
+chip is built at NCH = 48 (run record "Channel count from the first
+synthesis"). The requirements accept 48 to 84 channels. These memories hold 64 channels (six
 channel bits in every address), so the usable range is 48 to 64. At the ends
 of the range the frame works out as follows.
 
@@ -212,7 +219,7 @@ nominal count so that the all-zero state written by the initialization pass
 starts the channel at its nominal rate. Its time constant of 512 visits is
 about 13 frames. The fill term trims the rate by a sixteenth of a byte per
 frame for each byte of fill error. The clamp keeps a channel to one byte per
-round, which at NCH = 63 is 37.97 bytes per frame against the 35 that VC-12
+round, which at NCH = 48 is 49.6 bytes per frame (37.97 at NCH = 63) against the 35 that VC-12
 needs. These gains are plan values that the RTL may refine, with this section
 updated to match.
 
@@ -324,7 +331,7 @@ Justification sweep
 -------------------
 
 The sweep starts when the positioner begins a frame and settles one channel
-every two cycles, 126 cycles for 63 channels. For channel c the cycles are:
+every two cycles, 96 cycles for the 48 channels (126 at NCH = 63). For channel c the cycles are:
 
 ======  ==============================================================
 Cycle   Step

@@ -104,6 +104,64 @@ proc buffer_violating_drivers {} {
   puts "eco: $count buffers beside drivers"
 }
 
+# Output load limits of the standard cells at the slow corner, from the
+# Liberty file that the session reads
+proc output_load_limits {} {
+  set limits {}
+  set file [lindex [liberty_files slow] 0]
+  set stream [open $file]
+  set cell ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> cell]} continue
+    if {$cell ne "" && ![dict exists $limits $cell]
+        && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      dict set limits $cell [expr {$value * 1e-12}]
+    }
+  }
+  close $stream
+  if {![dict size $limits]} { error "no max_capacitance found in $file" }
+  return $limits
+}
+
+# The nets whose pins, cells or places the repair changed are routed again
+# in a fuller layout than the first route's. In the fifth flow one of them,
+# the enable net of pacer channel_rows[4]'s clock gate and its two copies,
+# had 240 fF of wire when repair sized its driver from nor2_1 to nor2_2
+# (both limited to 300 fF), inside the 20% load margin, and came back from
+# the ECO's route with 300 fF of wire, 308.8 fF in all, which sign-off
+# failed. So a changed net whose standard-cell driver carries more than 70%
+# of its limit at the slow corner gets a buf_4 beside the driver that takes
+# over all of its loads.
+proc buffer_heavy_changed_nets {before limits} {
+  global eco_heavy_count
+  if {![info exists eco_heavy_count]} { set eco_heavy_count 0 }
+  set scene [sta::find_scene slow]
+  set count 0
+  dict for {name pins} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$net eq ""} continue
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    set master [get_property [get_cells -of_objects $driver] ref_name]
+    if {![dict exists $limits $master]} continue
+    set load [$net capacitance $scene max]
+    if {$load <= 0.7 * [dict get $limits $master]} continue
+    set iterm [sta::sta_to_db_pin $driver]
+    set box [[$iterm getInst] getBBox]
+    puts [format "eco: %s drives %.1f fF of %.0f on a changed net, buffered" \
+      [get_full_name $driver] [expr {$load * 1e15}] [expr {[dict get $limits $master] * 1e15}]]
+    incr eco_heavy_count
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
+      -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [$box yMin]]] \
+      -buffer_name eco_heavy_$eco_heavy_count -net_name eco_heavy_net_$eco_heavy_count
+    incr count
+  }
+  puts "eco: $count changed nets over 70% of their driver's load limit buffered"
+  return $count
+}
+set load_limits [output_load_limits]
+
 set before [net_signatures]
 set old_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -119,9 +177,15 @@ if {$flow_mode eq "func"} {
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -verbose
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
+  if {[buffer_heavy_changed_nets $before $load_limits]} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    buffer_heavy_changed_nets $before $load_limits
+  }
   puts "eco: drivers of pins still over a limit at slow: [llength [violating_drivers]]"
 } else {
   repair_timing -hold -hold_margin $test_hold_margin -verbose
+  buffer_heavy_changed_nets $before $load_limits
 }
 
 # Only new and resized cells move in legalisation.

@@ -129,11 +129,12 @@ current-density: scripts/current_density.py
 	openroad -python -no_init -exit -threads 1 scripts/current_density.py --ir build/signoff/$(DESIGN)/ir \
 	  --db $(BUILD)/6_final.odb --report $(BUILD)/reports/current_density.rpt
 
-clock-report: scripts/clock_report.tcl
-	for corner in slow fast; do \
-	  NUM_CORES=1 ODB=$(BUILD)/6_final.odb CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl \
-	    || exit 1; \
-	done
+# On the routed extraction, each corner with its own RC, in every mode
+clock-report: scripts/clock_report.tcl $(ROUTED:.odb=.spef)
+	for corner in slow fast; do for mode in $(MODES); do \
+	  NUM_CORES=1 ODB=$(BUILD)/6_final.odb CORNER=$$corner MODE=$$mode \
+	    SPEF=$(basename $(ROUTED))_$$corner.spef $(OPENROAD) scripts/clock_report.tcl || exit 1; \
+	done; done
 
 utilization: scripts/utilization.tcl
 	NUM_CORES=1 ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/utilization.tcl

@@ -15,7 +15,11 @@ set ::clock_tree_built 1
 read_constraints $mode
 set corner_capacitance_scale [dict create $corner [dict get $corner_capacitance_scale $corner]]
 set_layer_parasitics
-estimate_parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "-placement"}]
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "-placement"}]
+}
 
 # Late arrival of each clock's rising edge at its sinks. A sink behind an
 # inverter sees that edge as a fall, and its rise comes half a period
@@ -58,7 +62,8 @@ set registers [arrivals_by_clock [dict values $sink_pins]]
 
 # Table
 set stage [file rootname [file tail $odb_file]]
-set lines [list "Clock arrival at the sinks of $stage, $corner corner, mode $mode (late arrival of the rising edge, ns)"]
+set parasitics_source [expr {[info exists ::env(SPEF)] ? "[file tail $::env(SPEF)]" : "estimates"}]
+set lines [list "Clock arrival at the sinks of $stage, $corner corner, mode $mode, parasitics $parasitics_source (late arrival of the rising edge, ns)"]
 lappend lines [format "%-10s %-10s %7s %8s %8s %8s %8s" clock pins count min mean max skew]
 foreach clock [all_clocks] {
   set name [get_name $clock]

@@ -119,7 +119,12 @@ proc register_clock_pins {net {through_gates 0}} {
   return $found
 }
 
+# A macro's pins lie on its edge, hundreds of um from its centre.
 proc location_of {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} { return [list $x $y] }
+  }
   set box [[$iterm getInst] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -150,15 +155,19 @@ proc bisect_pins {iterms span} {
 # 160 to 270 ps of clock slew at the typical corner. The sinks of such a
 # leaf are split into groups of at most the given span, and every group but
 # the one nearest the leaf buffer gets a buf_8 of its own, fed from the same
-# net and placed at the group's centre, so no level is added. Where the
-# parent net has no room left, the leaf stays as it is.
-proc split_wide_leaves {span} {
+# net and placed at the group's centre, so no level is added. A parent net
+# that this takes over the fanout limit is split in turn by
+# limit_clock_fanout. In the fifth flow the leaves of the tck tree and of
+# the egress FIFO's read clock (up to 1,288 um) had stayed whole because
+# their parents were full, and gave the worst clock-pin slews.
+proc split_wide_leaves {span {insts ""}} {
   global split_count
   if {![info exists split_count]} { set split_count 0 }
   set block [ord::get_db_block]
   set span [dbu $span]
   set count 0
-  foreach inst [$block getInsts] {
+  if {$insts eq ""} { set insts [$block getInsts] }
+  foreach inst $insts {
     if {![string match clkbuf* [$inst getName]] || ![is_clock_buffer $inst]} continue
     set output [[$inst findITerm X] getNet]
     if {$output eq "NULL"} continue
@@ -179,7 +188,6 @@ proc split_wide_leaves {span} {
     for {set index 0} {$index < [llength $groups]} {incr index} {
       if {$index == $nearest} continue
       set group [lindex $groups $index]
-      if {[llength [$input getITerms]] > 8} break
       lassign [group_centre $group] x y
       incr count
       set copy [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_split_[incr split_count]]
@@ -268,6 +276,180 @@ proc clone_clock_gates {} {
     }
   }
   puts "Clock gates copied: $count copies of $gates gates"
+}
+
+# Halves a group of pins at the median of its longer side until each part
+# holds at most the given number
+proc split_pins_by_count {iterms count} {
+  if {[llength $iterms] <= $count} { return [list $iterms] }
+  set xs [lsort -integer [lmap iterm $iterms { lindex [location_of $iterm] 0 }]]
+  set ys [lsort -integer [lmap iterm $iterms { lindex [location_of $iterm] 1 }]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $iterms { list $iterm [lindex [location_of $iterm] $axis] }]]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap pair [lrange $sorted 0 [expr {$half - 1}]] { lindex $pair 0 }]
+  set high [lmap pair [lrange $sorted $half end] { lindex $pair 0 }]
+  concat [split_pins_by_count $low $count] [split_pins_by_count $high $count]
+}
+
+# The tree builder leaves out the buffers of H-tree levels shorter than its
+# buffer distance, so a subtree's root can drive all the buffers of a lower
+# level: in the fifth flow clkbuf_0_core.jtag_tap.status_sync.clk and the
+# root under a justification gate copy each drove 16 level-4 buffers,
+# against the Liberty fanout limit of 8, which sign-off judges on clock
+# nets too. The leaf splits below also add loads to a parent net. The loads
+# of every clock net over the limit are split by place into groups of at
+# most the limit. Where the driver is a buffer whose input net has room,
+# every group but the one nearest the driver gets a copy of the buffer, fed
+# from that net, at the group's centre, so no level is added. Otherwise
+# every group gets a buf_16 of its own under the driver. A copy can fill
+# its parent net in turn, so the pass is repeated until no net is over.
+proc limit_clock_fanout {limit} {
+  global fanout_count
+  if {![info exists fanout_count]} { set fanout_count 0 }
+  set block [ord::get_db_block]
+  set copies 0
+  set levels 0
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set changed 0
+    foreach output [$block getNets] {
+      if {[$output getSigType] ne "CLOCK"} continue
+      set driver [clock_driver $output]
+      if {$driver eq ""} continue
+      set inst [$driver getInst]
+      set loads {}
+      foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+      }
+      if {[llength $loads] + [llength [$output getBTerms]] <= $limit} continue
+      incr changed
+      set groups [split_pins_by_count $loads $limit]
+      set room 0
+      if {[is_clock_buffer $inst]} {
+        set input [[$inst findITerm A] getNet]
+        set input_loads [expr {[llength [$input getITerms]] - 1 + [llength [$input getBTerms]]}]
+        set room [expr {$input_loads + [llength $groups] - 1 <= $limit}]
+      }
+      if {$room} {
+        lassign [location_of $driver] driver_x driver_y
+        set distances [lmap group $groups {
+          lassign [group_centre $group] x y
+          expr {abs($x - $driver_x) + abs($y - $driver_y)}
+        }]
+        set nearest [lsearch -exact $distances [lindex [lsort -integer $distances] 0]]
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+          if {$index == $nearest} continue
+          set name clkbuf_fanout_[incr fanout_count]
+          set copy [odb::dbInst_create $block [$inst getMaster] $name]
+          set net [odb::dbNet_create $block ${name}_net]
+          $net setSigType CLOCK
+          [$copy findITerm A] connect $input
+          [$copy findITerm X] connect $net
+          foreach iterm [lindex $groups $index] {
+            $iterm disconnect
+            $iterm connect $net
+          }
+          lassign [group_centre [lindex $groups $index]] x y
+          $copy setLocation $x $y
+          $copy setPlacementStatus PLACED
+          incr copies
+        }
+      } else {
+        foreach group $groups {
+          lassign [group_centre $group] x y
+          set net [new_clock_buffer clkbuf_fanout_[incr fanout_count] $x $y $output]
+          foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+          }
+          incr levels
+        }
+      }
+    }
+    if {!$changed} break
+  }
+  if {$changed} { error "clock nets still over a fanout of $limit after $pass passes" }
+  puts "Clock fanout over $limit: $copies buffer copies, $levels buffers a level down"
+}
+
+# Slow clock pins at the slow corner on the global route's parasitics, and
+# their causes on the fifth flow's global route:
+# - tck tree leaves, each buf_16 300 um and more from its six registers,
+#   which lay within 150 um of each other (0.26 to 0.48 ns);
+# - trib_tx's tout_sync register, hung on an egress FIFO read clock net of
+#   tree buffers 1,288 um across (0.52 ns);
+# - SRAM clock pins on split copies placed by the macro's centre and then
+#   moved to its edge, 250 um from the pin (0.29 to 0.53 ns);
+# - pacer, positioner and store_writer row gates, whose one weak size
+#   drove a register 80 to 250 um away (0.15 to 0.22 ns).
+# Every clock net with a sink pin over the given slew is repaired at its
+# driver. A gate, mux or other cell gets a buf_16 beside it that takes over
+# all of its loads. A buffer's loads are grouped by the given span, and each
+# group that is not within half the span of the buffer gets a copy of the
+# buffer at its centre, fed from the buffer's input net. A buffer left with
+# no load is removed later (remove_idle_taps). Fanout is then limited again.
+proc repair_clock_slew {limit span} {
+  global slew_count
+  if {![info exists slew_count]} { set slew_count 0 }
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  set macros [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *]
+  set pins [concat [all_registers -clock_pins] [get_pins -quiet -of_objects $macros -filter "is_clock"]]
+  set nets [dict create]
+  set over 0
+  set worst 0.0
+  foreach pin $pins {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew <= $limit} continue
+    incr over
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm getNet] ne "NULL"} { dict set nets [[$iterm getNet] getName] [$iterm getNet] }
+  }
+  puts [format "Clock pins over %.3f ns of slew at slow: %d of %d on %d nets, worst %.3f ns" \
+    $limit $over [llength $pins] [dict size $nets] $worst]
+
+  set gates 0
+  set copies 0
+  set reach [dbu [expr {$span / 2.0}]]
+  foreach net [dict values $nets] {
+    set driver [clock_driver $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    if {![is_clock_buffer $inst]} {
+      lassign [location_of $driver] x y
+      foreach iterm $loads { $iterm disconnect }
+      set output [new_clock_buffer clkbuf_slew_[incr slew_count] $x $y $net]
+      foreach iterm $loads { $iterm connect $output }
+      incr gates
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    lassign [location_of $driver] driver_x driver_y
+    foreach group [bisect_pins $loads [dbu $span]] {
+      lassign [group_centre $group] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
+      set name clkbuf_slew_[incr slew_count]
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm X] connect $output
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  puts "Clock slew: $gates drivers buffered, $copies buffer copies beside far loads"
+  puts "Clock buffers without loads removed: [remove_idle_taps]"
+  limit_clock_fanout 8
+  unset_propagated_clock [all_clocks]
 }
 
 # Pad net buffered at the pad and half way to the tree's roots
@@ -555,6 +737,7 @@ clock_tree_synthesis -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf
   -distance_between_buffers 400 -apply_ndr none
 repair_clock_nets
 split_wide_leaves 300
+limit_clock_fanout 8
 
 # The pad drove 1,000 um of wire to the roots, which took 0.73 ns with a
 # 0.96 ns slew at the root buffers.
@@ -566,11 +749,22 @@ source flow/lodestar/route.tcl
 global_route -congestion_iterations 50
 global_route -start_incremental
 
+# Sign-off's bar is 150 ps of clock-pin slew at typical on the extracted
+# wires, and global route reads these nets short: a pacer row register
+# driven by its gate read 0.153 ns at slow here and 173.6 ps at typical at
+# sign-off, so the tree is repaired to 0.12 ns at slow. Leaves are split to
+# 150 um. The repair runs before balancing, which then sees its buffers,
+# and once more after it.
+repair_clock_slew 0.12 150
+refresh_clock_parasitics
+
 # Gates more than 0.15 ns late move, a tap buffer is counted as 0.2 ns, and
 # the SRAMs lead the earliest register by 0.2 ns.
 balance_gated_branches [[[[ord::get_db_block] findInst pad_core_clk] findITerm p2c] getNet] 0.15 0.2 0.2 2
 repeat_far_taps 250
 puts "Clock buffers without loads removed: [remove_idle_taps]"
+refresh_clock_parasitics
+repair_clock_slew 0.12 150
 move_clock_buffers_off_macros
 detailed_placement
 global_route -end_incremental
