@@ -362,3 +362,6 @@ third placements were made at 63 channels, the later rows at 48. Every
 grid before the last ``final_placement`` rows had no strap to the four VDD
 pads (``flow_checks.rst``), which the timing at these stages does not
 depend on.
+
+The record Mutant survivors covers the survivors of the mutation check and
+the workload step added for one of them.

@@ -799,11 +799,15 @@ module lodestar_tb;
   localparam int INJECT_ZERO = 3;
   localparam int INJECT_OVERSIZE = 4;
   localparam int INJECT_FULL = 5;
+  localparam int INJECT_PHASE = 6;
 
   int inject_next [NCH_MAX];
   int inject_now [NCH_MAX];
   int inject_bit_next [NCH_MAX];
   int inject_bit_now [NCH_MAX];
+  int inject_phase_next [NCH_MAX];
+  int inject_phase_now [NCH_MAX];
+  int phase_injected [NCH_MAX];
   int sof_extra_next = -1;
   int sof_extra_now = -1;
   bit config_zero_next = 0;
@@ -974,6 +978,14 @@ module lodestar_tb;
         if (cword == 1)
           word = overhead[15:0];
       end
+      INJECT_PHASE: begin
+        overhead = encode_overhead(8'(c), rx_loop >= 0 ? tx_frame[rx_loop][c][15:8] : 8'h00,
+                                   8'(inject_phase_now[c]));
+        if (cword == 0)
+          word = overhead[31:16];
+        if (cword == 1)
+          word = overhead[15:0];
+      end
       INJECT_FULL: begin
         overhead = encode_overhead(8'(c), 8'(CN_MAX), 8'h00);
         if (cword == 0)
@@ -1018,6 +1030,8 @@ module lodestar_tb;
       end else begin
         if (status == OVERHEAD_CORRECTED)
           overhead_corrected[c]++;
+        if (inject_now[c] == INJECT_PHASE && phase != 0)
+          phase_injected[c]++;
         rx_cn[c] = cn;
         rx_phase[c] = phase;
       end
@@ -1121,6 +1135,7 @@ module lodestar_tb;
         for (int c = 0; c < nch; c++) begin
           inject_now[c] = inject_next[c];
           inject_bit_now[c] = inject_bit_next[c];
+          inject_phase_now[c] = inject_phase_next[c];
           inject_next[c] = INJECT_NONE;
         end
         sof_extra_now = sof_extra_next;
@@ -1701,6 +1716,7 @@ module lodestar_tb;
   // Runs
   task automatic run_workload();
     real rate;
+    int inject_frame;
     power_up(20.0, 100.0, -50.0);
     check_source_marks = 1;
     sources_start(0, nch - 1);
@@ -1719,13 +1735,42 @@ module lodestar_tb;
     for (int c = 0; c < nch; c++)
       if (egress_marks[c] == 0)
         `BENCH_ERROR(("ERROR channel %0d sent no tout_sync in the run", c))
+
+    // Two starts off the count in successive containers, after one with its phase taken out.
+    // The injected starts have no ingress mark, so the source check ends here.
+    check_source_marks = 0;
     check(REG_TX_UNDERRUNS, 0);
     check(REG_STATUS, 32'h7);
     check(REG_PACKET_ERRORS, 0);
     check(REG_PACKET_DROPS, 0);
     check(REG_SOF_ERRORS, 0);
+    for (int step = 0; step < 3; step++) begin
+      @(rx_frame_event);
+      for (int c = 0; c < nch; c++)
+        phase_inject(c, step);
+    end
+    inject_frame = rx_frames;
     checks_wait();
+    while (rx_frames < inject_frame + 3)
+      @(rx_frame_event);
+    for (int c = 0; c < nch; c++)
+      if (phase_injected[c] != 2)
+        `BENCH_ERROR(("ERROR channel %0d took %0d of the 2 injected phases", c, phase_injected[c]))
   endtask
+
+  // Phase 0 first, so the last true start has left the egress store (about 32 bytes) when the
+  // second injected start arrives. The first must still wait there then, and must be gone
+  // before the next true start arrives, because the deframer holds two pending starts.
+  function automatic void phase_inject(int c, int step);
+    int phase;
+    case (channel_mode[c])
+      MODE_E1: phase = 16;
+      MODE_T1: phase = 8;
+      default: phase = 20;
+    endcase
+    inject_next[c] = INJECT_PHASE;
+    inject_phase_next[c] = step == 0 ? 0 : step == 1 ? phase : phase / 2;
+  endfunction
 
   // Reads the counters of a channel range and compares them with the monitor model
   task automatic expect_monitor_counts(int first, int last);
@@ -2438,6 +2483,8 @@ module lodestar_tb;
       inject_next[c] = INJECT_NONE;
       inject_now[c] = INJECT_NONE;
       inject_bit_next[c] = 0;
+      inject_phase_next[c] = 0;
+      phase_injected[c] = 0;
       rx_cn[c] = 0;
       rx_phase[c] = 0;
       rx_acc[c] = 0;

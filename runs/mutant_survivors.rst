@@ -1,0 +1,163 @@
+Mutant survivors
+================
+
+Sign-off's mutation check (``signoff run --only mutants``, default draw)
+passed its bars with four survivors in the full draw and three in the
+control draw. We went through each survivor against the Lodestar-MAP
+specification, the interface specification and the RTL. One of them
+changes behaviour that the interface specification defines, and the
+workload run now catches it. The other six change nothing at the pins under
+the conditions that the specifications allow, so no testbench run can catch
+them.
+
+======  =======  ===============================================================  ==================
+Mutant  Draw     Change                                                           Now
+======  =======  ===============================================================  ==================
+1       full     deframer row 31, first_address bit 6 inverted on start_drop      survives
+5       full     line_tx_fifo storage never reset                                 survives
+17      full     pacer_event_held in lodestar_core never reset                    survives
+27      full     core_reset_sync second stage never reset                         survives
+90      control  framer_monitor commit, ``~init_active`` stuck at 1               survives
+99      control  deframer row 20, ``start_push & ~first_valid`` stuck at 1        caught by workload
+105     control  state_init, a start loads init_address 2 instead of 0            survives
+======  =======  ===============================================================  ==================
+
+A rerun of the check with the new bench reads:
+
+::
+
+   all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+   control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 1 set aside)
+
+=======  ===========  ===========
+Draw     Before       After
+=======  ===========  ===========
+full     26 of 30     26 of 30
+control  17 of 20     18 of 20
+=======  ===========  ===========
+
+The deframer's start queue
+--------------------------
+
+The deframer holds two pending frame starts per channel. A start that the
+byte count from the newest entry predicts is not queued, so on a clean line
+a second entry is hardly ever used, and no run brought two unpredicted
+starts into one store window. With mutant 99 a push into a busy queue also
+overwrites the first entry's address, so the start that was waiting is
+never marked on tout.
+
+After its full-rate window the workload run now rewrites the overhead of
+three successive containers of every channel, with the CRC recomputed:
+phase 0, then a start off the count (phase 16 for E1, 8 for T1 and 20 for
+VC-12), then a second one at half that phase. Following the interface
+specification (Containers, Phase) and the Lodestar-MAP specification
+(Pacing rule), the bench expects tout_sync on both injected starts and
+flen bytes after each. The phase-0 container lets the last true start leave
+the egress store (about 32 bytes) before the second injected start arrives,
+and the phases keep the first injected start in the store until then. The
+check of tout_sync against the ingress marks ends at this point, since the
+injected starts have none, and the run fails if a channel did not take both
+phases.
+
+With mutant 99 on, the workload run fails, in sign-off's rerun as in ours:
+
+::
+
+   ERROR egress channel 20: no tout_sync on byte 363, which starts a client frame
+   ERROR egress channel 20: tout_sync on byte 374, which starts no client frame
+   BENCH FAIL
+
+With no mutant it passes from all ones, as sign-off runs it, and from two
+random starts (seeds 2 and 3). Each mutant of this kind sits in one channel
+row, and the step covers every row.
+
+A first version without the phase-0 container failed with no mutant, on E1
+channels 33 and 45. Their true starts fall on phase 32, the last data byte
+of a container, so one was still waiting when both injected starts arrived.
+The last start then replaced the second entry, and the first injected start
+(byte 261 of channel 45) went out without tout_sync. That is the weakness
+of three starts in one store window, which the Lodestar-MAP specification
+lists (Known weaknesses), not a new fault. Note that the start lost is the
+middle one of the three, where the specification and the README speak of
+the third.
+
+Survivors with no effect at the pins
+------------------------------------
+
+Mutant 1 flips the bit only when start_drop clears both valid flags. Every
+path that sets first_valid again also loads first_address (a pop from the
+second entry or the new start, a push into an empty queue from the new
+start), and the pacer and the deframer's count check read the address only
+with its valid flag. The flipped bit is overwritten before anything reads
+it.
+
+Mutant 5 keeps the transmit FIFO's words through a reset. Its two sides are
+reset by line_core_rst_n and line_rst_n, which come from one request and
+assert together. After a reset the read side takes a word only once the
+write side has written it and the Gray pointer has crossed, so a word from
+before the reset is never read, cleared or not.
+
+Mutant 17 still takes ``deframer_store_event & pacer_event_pending`` on
+every core_clk edge, and both are 0 while core_rst_n is low. The core reset
+synchronizer holds core_rst_n low over at least one core_clk edge, so the
+flop is 0 when the reset ends. Only in test_mode, where rst_n bypasses the
+synchronizer, can a reset pulse fall between two edges.
+
+Mutant 27 makes core_rst_n fall at the first core_clk edge after the request
+instead of at once, and it still rises at the same edge. In that cycle the
+core domain runs while the line and tributary domains and the core sides of
+all four FIFOs, which have synchronizers of their own, are already in reset,
+so nothing it does reaches a pin. A state memory word that it writes is
+zeroed by the initialization pass after rst_n, or rewritten by the March
+after the MBIST hold. In test_mode the synchronizer is bypassed.
+
+Mutant 90 would matter only if init_active rose while a byte sat in the
+framer monitor's write stage. init_active rises at rst_n, which resets the
+monitor as well, and at the start of the pass after an MBIST run, one
+cycle before the mapping logic leaves its reset. So commit always equals
+stage_write.
+
+Mutant 105 starts the pass after an MBIST run at address 2, which skips
+addresses 0 and 1. The 64-word memories still get those words at addresses
+64 and 65. Words 0 and 1 of error_counter_store (ERROR_COUNT[0][0] and
+[0][1]) already hold zero, because the March C- run ends by writing and
+reading zeros everywhere. What is left is a pass 2 core cycles (17 ns)
+shorter, which shows only when a byte or line word arrives in that window
+and is then taken instead of dropped. The specifications give the pass as
+about 260 cycles and let the FIFO handshakes add a few cycles of their own,
+so no check can be written from them that sees 2 cycles.
+
+These six are arguments from the RTL. We ran no formal proof on the chip,
+and sign-off's own proof left them undecided.
+
+Bench time
+----------
+
+The two benches were built as sign-off builds them and run one after the
+other, run by run, on two CPUs of a shared machine.
+
+==============  ===============  ===============  =======================
+Runs            Before (wall)    After (wall)     Simulated time
+==============  ===============  ===============  =======================
+workload        7.7 s            10.6 s           1,642 us, now 2,210 us
+all twelve      78.7 s           76.1 s           workload only changed
+==============  ===============  ===============  =======================
+
+The other eleven runs simulate exactly the same time as before, and their
+wall times moved by up to 1.4 s between the two passes with the load of the
+machine. The firm figure is the 568 us that the workload run adds, which
+costs 2 to 3 s at the bench's 200 to 290 us per second. ``tb/run.sh`` read
+68.2 s before and 57.3 s after, and sign-off's runs with no mutant, two at
+a time, added up to 83.5 s before (workload 8.4 s) and 105.6 s after
+(workload 12.8 s), all at different loads of the machine.
+
+What failed or went unchecked
+-----------------------------
+
+* Six survivors stay, with no test, for the reasons above.
+* The listed weakness of three starts in one window loses the middle start,
+  not the third as written. The wording in the specification and the README
+  was left as it is.
+* The new step ran on the RTL only. Gate simulation on the synthesized and
+  final netlists was not run, because this work tree had no netlist.
+* The arguments for the six survivors were not checked by a proof.

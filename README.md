@@ -130,7 +130,7 @@ Slow corner (1.08 V, 125 C) with 5% derates unless a row says otherwise.
 | The twelve testbench runs take 90 to 127 s together | the workload runs sweep every channel over whole line frames | above the 40 s that sign-off advises for repeated runs, so gate simulation and mutation testing are slow |
 | The 2P SRAMs' B_MEN comes through the read/write collision compare | the enable is gated combinationally, about 1.8 ns of logic | it stays one of the longer SRAM input paths; the new SRAM pin buffers give it a driver at the pin |
 | The bench's mbist run fails in Verilator with the kit's cell models | Verilator turns the kit flop primitive's clock rows into blocking assignments, so the SRAM models sample the flops after the edge | the netlist BIST runs in Icarus with the kit's models and in Verilator with Liberty models instead |
-| Four mutants survive the full draw and three the control draw | deframer first_address bit 6 on start_drop, line_tx_fifo storage, pacer_event_held, core reset synchronizer stage 2; framer_monitor commit, deframer first_address push condition, state_init init_address | those lines have no test that fails when they change |
+| Four mutants survive the full draw and two the control draw | in the full draw deframer first_address bit 6 on start_drop, line_tx_fifo storage, pacer_event_held and the core reset synchronizer's second stage, in the control draw framer_monitor commit and state_init init_address after MBIST. None of them changes what the specifications let a user see (argued from the RTL in the run record Mutant survivors), so no test can catch them | none at the pins, except that the state_init mutant shortens the pass after MBIST by 2 core cycles |
 
 ## Building and testing
 
@@ -158,6 +158,6 @@ the content of one of its inputs changes.
 
 The twelve testbench runs take about 105 s together in sign-off on this
 machine, above the 40 s that sign-off recommends for repeated runs in gate
-simulation and mutation testing. The mutation test catches 27 of the 30
-mutants drawn over all modules (the bar is 26) and passes its control-logic
-draw.
+simulation and mutation testing. The mutation test catches 26 of the 30
+mutants drawn over all modules (the bar is 26) and 18 of the 20 drawn in
+control logic (the bar is 14).
