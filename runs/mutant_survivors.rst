@@ -133,8 +133,10 @@ and sign-off's own proof left them undecided.
 Bench time
 ----------
 
-The two benches were built as sign-off builds them and run one after the
-other, run by run, on two CPUs of a shared machine.
+Sign-off's bench check (``signoff run --only bench``, two runs at a time)
+reads 90 s for the twelve runs before the change and 95 s after it. For a
+closer look the two benches were built as sign-off builds them and run one
+after the other, run by run, on two CPUs of a shared machine.
 
 ==============  ===============  ===============  =======================
 Runs            Before (wall)    After (wall)     Simulated time
