@@ -153,7 +153,7 @@ signal-layers: scripts/signal_layers.tcl
 	ODB=$(BUILD)/6_final.odb REPORT=$(BUILD)/reports/signal_layers.rpt $(OPENROAD) scripts/signal_layers.tcl
 
 # The flow's timing beside sign-off's on the routed database
-correlation: scripts/correlation.tcl
+correlation: scripts/correlation.tcl $(ROUTED:.odb=.spef)
 	ODB=$(ROUTED) SPEF_BASE=$(basename $(ROUTED)) SIGNOFF=build/signoff/$(DESIGN) \
 	  REPORT=$(BUILD)/reports/correlation.rpt $(OPENROAD) scripts/correlation.tcl
 

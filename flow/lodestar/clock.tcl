@@ -135,18 +135,60 @@ proc load_span {iterms} {
   expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}
 }
 
-# Halves a group of pins at the median of its longer side until each part
-# spans at most the given length (width plus height)
-proc bisect_pins {iterms span} {
-  if {[llength $iterms] < 2 || [load_span $iterms] <= $span} { return [list $iterms] }
+# Halves a group of pins at the median of its longer side
+proc halve_pins {iterms} {
   set xs [lsort -integer [lmap iterm $iterms { lindex [location_of $iterm] 0 }]]
   set ys [lsort -integer [lmap iterm $iterms { lindex [location_of $iterm] 1 }]]
   set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
   set sorted [lsort -integer -index 1 [lmap iterm $iterms { list $iterm [lindex [location_of $iterm] $axis] }]]
   set half [expr {[llength $sorted] / 2}]
-  set low [lmap pair [lrange $sorted 0 [expr {$half - 1}]] { lindex $pair 0 }]
-  set high [lmap pair [lrange $sorted $half end] { lindex $pair 0 }]
+  list [lmap pair [lrange $sorted 0 [expr {$half - 1}]] { lindex $pair 0 }] \
+    [lmap pair [lrange $sorted $half end] { lindex $pair 0 }]
+}
+
+# Halves until each part spans at most the given length (width plus height)
+proc bisect_pins {iterms span} {
+  if {[llength $iterms] < 2 || [load_span $iterms] <= $span} { return [list $iterms] }
+  lassign [halve_pins $iterms] low high
   concat [bisect_pins $low $span] [bisect_pins $high $span]
+}
+
+# Halves until each part holds at most the given number of pins
+proc split_pins_by_count {iterms count} {
+  if {[llength $iterms] <= $count} { return [list $iterms] }
+  lassign [halve_pins $iterms] low high
+  concat [split_pins_by_count $low $count] [split_pins_by_count $high $count]
+}
+
+# Index of the group whose centre lies nearest to a point
+proc nearest_group {groups x y} {
+  set distances [lmap group $groups {
+    lassign [group_centre $group] group_x group_y
+    expr {abs($group_x - $x) + abs($group_y - $y)}
+  }]
+  lsearch -exact $distances [lindex [lsort -integer $distances] 0]
+}
+
+# A copy of a clock buffer or gate, in the given master, whose inputs share
+# the original's nets, placed at the centre of the group of pins that its
+# new output net takes over
+proc copy_clock_cell {inst master name net_name group} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block $master $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+  }
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$copy getFirstOutput] connect $net
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [group_centre $group] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
 }
 
 # The tree builder clusters sinks by distance only on nets of a few hundred
@@ -180,27 +222,12 @@ proc split_wide_leaves {span {insts ""}} {
     set input [[$inst findITerm A] getNet]
     lassign [location_of [$inst findITerm A]] driver_x driver_y
     set groups [bisect_pins $registers $span]
-    set distances [lmap group $groups {
-      set centre [group_centre $group]
-      expr {abs([lindex $centre 0] - $driver_x) + abs([lindex $centre 1] - $driver_y)}
-    }]
-    set nearest [lsearch -exact $distances [lindex [lsort -integer $distances] 0]]
+    set nearest [nearest_group $groups $driver_x $driver_y]
     for {set index 0} {$index < [llength $groups]} {incr index} {
       if {$index == $nearest} continue
-      set group [lindex $groups $index]
-      lassign [group_centre $group] x y
       incr count
-      set copy [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_split_[incr split_count]]
-      set net [odb::dbNet_create $block clkbuf_split_${split_count}_net]
-      $net setSigType CLOCK
-      [$copy findITerm A] connect $input
-      [$copy findITerm X] connect $net
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
+      set name clkbuf_split_[incr split_count]
+      copy_clock_cell $inst [[ord::get_db] findMaster sg13g2_buf_8] $name ${name}_net [lindex $groups $index]
     }
   }
   puts "Leaf buffers copied to split wide leaves: $count"
@@ -249,47 +276,15 @@ proc clone_clock_gates {} {
     if {[llength $groups] < 2} continue
     incr gates
     lassign [location_of [$gate findITerm GCLK]] gate_x gate_y
-    set distances [lmap group $groups {
-      lassign [group_centre $group] x y
-      expr {abs($x - $gate_x) + abs($y - $gate_y)}
-    }]
-    set nearest [lsearch -exact $distances [lindex [lsort -integer $distances] 0]]
+    set nearest [nearest_group $groups $gate_x $gate_y]
     for {set index 0} {$index < [llength $groups]} {incr index} {
       if {$index == $nearest} continue
       set group [lindex $groups $index]
       set name [$gate getName]_copy_[incr count]
-      set copy [odb::dbInst_create $block [$gate getMaster] $name]
-      foreach iterm [$gate getITerms] {
-        if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-      }
-      set net [odb::dbNet_create $block ${name}_clock]
-      $net setSigType CLOCK
-      [$copy findITerm GCLK] connect $net
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      lassign [group_centre $group] x y
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
+      copy_clock_cell $gate [$gate getMaster] $name ${name}_clock $group
     }
   }
   puts "Clock gates copied: $count copies of $gates gates"
-}
-
-# Halves a group of pins at the median of its longer side until each part
-# holds at most the given number
-proc split_pins_by_count {iterms count} {
-  if {[llength $iterms] <= $count} { return [list $iterms] }
-  set xs [lsort -integer [lmap iterm $iterms { lindex [location_of $iterm] 0 }]]
-  set ys [lsort -integer [lmap iterm $iterms { lindex [location_of $iterm] 1 }]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-  set sorted [lsort -integer -index 1 [lmap iterm $iterms { list $iterm [lindex [location_of $iterm] $axis] }]]
-  set half [expr {[llength $sorted] / 2}]
-  set low [lmap pair [lrange $sorted 0 [expr {$half - 1}]] { lindex $pair 0 }]
-  set high [lmap pair [lrange $sorted $half end] { lindex $pair 0 }]
-  concat [split_pins_by_count $low $count] [split_pins_by_count $high $count]
 }
 
 # The tree builder leaves out the buffers of H-tree levels shorter than its
@@ -332,26 +327,11 @@ proc limit_clock_fanout {limit} {
       }
       if {$room} {
         lassign [location_of $driver] driver_x driver_y
-        set distances [lmap group $groups {
-          lassign [group_centre $group] x y
-          expr {abs($x - $driver_x) + abs($y - $driver_y)}
-        }]
-        set nearest [lsearch -exact $distances [lindex [lsort -integer $distances] 0]]
+        set nearest [nearest_group $groups $driver_x $driver_y]
         for {set index 0} {$index < [llength $groups]} {incr index} {
           if {$index == $nearest} continue
           set name clkbuf_fanout_[incr fanout_count]
-          set copy [odb::dbInst_create $block [$inst getMaster] $name]
-          set net [odb::dbNet_create $block ${name}_net]
-          $net setSigType CLOCK
-          [$copy findITerm A] connect $input
-          [$copy findITerm X] connect $net
-          foreach iterm [lindex $groups $index] {
-            $iterm disconnect
-            $iterm connect $net
-          }
-          lassign [group_centre [lindex $groups $index]] x y
-          $copy setLocation $x $y
-          $copy setPlacementStatus PLACED
+          copy_clock_cell $inst [$inst getMaster] $name ${name}_net [lindex $groups $index]
           incr copies
         }
       } else {
@@ -432,17 +412,7 @@ proc repair_clock_slew {limit span} {
       lassign [group_centre $group] x y
       if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
       set name clkbuf_slew_[incr slew_count]
-      set copy [odb::dbInst_create $block [$inst getMaster] $name]
-      set output [odb::dbNet_create $block ${name}_net]
-      $output setSigType CLOCK
-      [$copy findITerm A] connect $input
-      [$copy findITerm X] connect $output
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $output
-      }
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
+      copy_clock_cell $inst [$inst getMaster] $name ${name}_net $group
       incr copies
     }
   }
