@@ -13,7 +13,9 @@ restart and overflow rules. Row R2-6 was found while the interface
 specification was written, by computing the syndrome of an all-zero overhead
 for every slot number, and row R2-7 while the overflow path was probed. Rows
 I-1 to I-8 were found by reading the flow and the whole sign-off run of the
-third route's second ECO against each other, and by the grid report.
+third route's second ECO against each other, and by the grid report. Rows
+I-12 to I-16 were found on the release 1.0 build and its sign-off run, and
+by the testbench work on mutation survivors.
 
 The same review found these parts of the plan sound: the line frame
 arithmetic (9,720 = 64 x 151 + 56), the data-byte rule and its accumulator,
@@ -323,3 +325,47 @@ when that run passes, and the result is kept in its run record.
        at most 37 packets, so no bench run covers it.
      - a Verilator run of the chip top with counts of 38, 49 and 50 (the
        last alone rejected)
+   * - I-12
+     - The tree builder leaves out the buffers of H-tree levels shorter than
+       its buffer distance, so two tree roots drove 16 level-4 buffers
+       against the Liberty fanout limit of 8.
+     - minor
+     - Every clock net over 8 loads is split by place, with a copy of its
+       buffer where the parent net has room and a buffer a level down
+       elsewhere.
+     - sixth_flow: sign-off's fanout items pass on the trial's final
+       database
+   * - I-13
+     - 41 register clock pins over 150 ps of slew at typical: tck leaf
+       buffers 300 um and more from their registers, a register hung on a
+       1,288 um net of tree buffers, an SRAM clock pin on a copy placed by
+       the macro's centre, and row clock gates driving a register directly.
+     - minor
+     - Slew repaired at the driver on global-route parasitics, leaves split
+       to 150 um whatever their parent's load, and a macro pin taken at its
+       own place.
+     - sixth_flow: clock-pin slew at typical on the trial's final database
+   * - I-14
+     - The ECO routes the nets it changed in a fuller layout than the first
+       route, and one enable net came back from 240 to 300 fF of wire
+       (308.8 fF against 300) with nothing judging it again.
+     - minor
+     - A changed net whose standard-cell driver carries more than 70% of
+       its load limit gets a buffer beside the driver.
+     - sixth_flow: the trial's ECO buffered 10 such nets, and sign-off's
+       capacitance items pass
+   * - I-15
+     - In shift and capture the TAP's registers are clocked 0.546 ns before
+       the core_clk mean at slow, against the 0.5 ns spread, and some SRAM
+       clock pins come after the earliest register.
+     - minor
+     - Open. Sign-off's port register skew passes in both modes. Balancing
+       moves late test clock branches up the tree but never delays an early
+       one.
+     - release_1_0: clock report on the routed extraction
+   * - I-16
+     - The listed weakness of three unpredicted starts in one store window
+       loses the middle start, not the third as the specification said.
+     - minor
+     - The specification and the README now say so. The RTL is frozen.
+     - mutant_survivors: the first draft of the workload step

@@ -817,8 +817,10 @@ effect on a user of the chip.
        initialize, and trib_rx holds back its push while the FIFO is full.
      - A tributary bus that runs faster than the core drains it loses bytes
        that no register counts. The channel's store alarms still show it.
-   * - The deframer loses a third unpredicted client frame start within one
-       store window, because it holds two pending starts.
+   * - The deframer loses one of three unpredicted client frame starts
+       within one store window, because it holds two pending starts. The
+       last start replaces the second entry, so the start lost is the
+       middle one (seen in a testbench trial, run record Mutant survivors).
      - That start is not marked on the tributary bus, and the channel
        realigns at the next valid phase. Only a corrupt or misaligned line
        brings three starts in one window.

@@ -348,13 +348,28 @@ corners. Ideal clocks before the clock tree, propagated after it.
      - 0
      - not run
      - 1,620,540
+   * - ``release_1_0``, make signoff from a clean checkout
+     - signed-off GDS (SIGNOFF OPEN)
+     - +0.043 / 0
+     - +0.030
+     - 0
+     - DRC and LVS pass
+     - 1,622,544
+   * - ``sixth_flow``, trial, ECO
+     - final database, sign-off checks in part
+     - -0.094 / -0.094
+     - +0.030
+     - 0
+     - 0 router violations after 8 passes
+     - 1,629,700
 
 From ``rc_correlation`` on, every figure is at sign-off's corner RC
 (capacitance times 1.12 at slow and 0.88 at fast); the rows above it are at
 the kit's nominal RC, which read setup about 0.46 ns better than sign-off.
 
 ``signoff.csv`` holds the figures of the last recorded whole sign-off run,
-written by ``signoff run --record`` (the second ECO's run).
+written by ``signoff run --record`` (the fifth flow's run, and release 1.0,
+whose figures were the same).
 ``gate_sdf.rst`` records the gate simulations with SDF.
 ``flow_checks.rst`` records the flow's own checks on bad inputs, and
 ``channel_count.rst`` the choice of 48 channels. The first, second and

@@ -77,9 +77,8 @@ of a container, so one was still waiting when both injected starts arrived.
 The last start then replaced the second entry, and the first injected start
 (byte 261 of channel 45) went out without tout_sync. That is the weakness
 of three starts in one store window, which the Lodestar-MAP specification
-lists (Known weaknesses), not a new fault. Note that the start lost is the
-middle one of the three, where the specification and the README speak of
-the third.
+lists (Known weaknesses), not a new fault. The start lost is the middle
+one of the three, and the specification and the README now say so.
 
 Survivors with no effect at the pins
 ------------------------------------
@@ -157,9 +156,6 @@ What failed or went unchecked
 -----------------------------
 
 * Six survivors stay, with no test, for the reasons above.
-* The listed weakness of three starts in one window loses the middle start,
-  not the third as written. The wording in the specification and the README
-  was left as it is.
 * The new step ran on the RTL only. Gate simulation on the synthesized and
   final netlists was not run, because this work tree had no netlist.
 * The arguments for the six survivors were not checked by a proof.
