@@ -42,10 +42,12 @@ After the release, the tree stage and the ECO changed at the causes of the
 clocks and electrical misses (`runs/sixth_flow.rst`, commit 11035fc): every
 clock net is held to a fanout of 8, clock-pin slew is repaired at its
 driver on global-route parasitics, and nets that the ECO routes again are
-kept under 70% of their driver's load limit. A trial of those changes from
-the release placement, through the ECO and the GDS, passed sign-off's
-electrical check. Its figures and what it left open are in that record. A
-`make signoff` of the changed flow has not run yet. The workload run
+kept under 70% of their driver's load limit. A first trial of those
+changes from the release placement, through the ECO and the GDS, passed
+sign-off's electrical check, left 4 clock pins over 150 ps (worst 173.6
+ps), and missed setup by 0.094 ns on one endpoint after the ECO's route,
+where the release had +0.043 ns. Its figures and what it left open are in
+that record. A `make signoff` of the changed flow has not run yet. The workload run
 also gained a check that catches one more mutant
 (`runs/mutant_survivors.rst`).
 
