@@ -168,8 +168,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set old_cells [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair
-global_route -start_incremental
+# Repair, with no incremental global route open. In the sixth flow's second
+# trial the incremental route stopped setup repair at its first move on
+# GRT-0703 (no route segment reaches a pin); the nets are routed globally
+# again after the repair instead.
 if {$flow_mode eq "func"} {
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -verbose
   buffer_violating_drivers
@@ -214,7 +216,11 @@ dict for {name pins} [net_signatures] {
   }
 }
 puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $old_cells]}] cells added, $rerouted nets unrouted"
-global_route -end_incremental -congestion_report_file $report_dir/5_4_eco_${flow_mode}_congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_4_eco_${flow_mode}_congestion.rpt
+
+# The global route leaves the routed nets without wire in the timer, so
+# the figures read the extraction and the estimates again.
+load_parasitics
 report_figures 5_4_eco_$flow_mode
 if {$flow_mode eq "func"} {
   global_connect
