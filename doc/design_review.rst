@@ -333,8 +333,8 @@ when that run passes, and the result is kept in its run record.
      - Every clock net over 8 loads is split by place, with a copy of its
        buffer where the parent net has room and a buffer a level down
        elsewhere.
-     - sixth_flow: sign-off's fanout items pass on the trial's final
-       database
+     - sixth_flow: sign-off's fanout items pass on both trials' final
+       databases (worst fanout 7)
    * - I-13
      - 41 register clock pins over 150 ps of slew at typical: tck leaf
        buffers 300 um and more from their registers, a register hung on a
@@ -344,7 +344,8 @@ when that run passes, and the result is kept in its run record.
      - Slew repaired at the driver on global-route parasitics, leaves split
        to 150 um whatever their parent's load, and a macro pin taken at its
        own place.
-     - sixth_flow: clock-pin slew at typical on the trial's final database
+     - sixth_flow: on the second trial's final database no register clock
+       pin is over 150 ps at typical (worst 103.6 ps)
    * - I-14
      - The ECO routes the nets it changed in a fuller layout than the first
        route, and one enable net came back from 240 to 300 fF of wire
@@ -352,17 +353,18 @@ when that run passes, and the result is kept in its run record.
      - minor
      - A changed net whose standard-cell driver carries more than 70% of
        its load limit gets a buffer beside the driver.
-     - sixth_flow: the trial's ECO buffered 10 such nets, and sign-off's
-       capacitance items pass
+     - sixth_flow: the trials' ECOs buffered 10 and 6 such nets, and
+       sign-off's capacitance items pass
    * - I-15
      - In shift and capture the TAP's registers are clocked 0.546 ns before
        the core_clk mean at slow, against the 0.5 ns spread, and some SRAM
        clock pins come after the earliest register.
      - minor
-     - Open. Sign-off's port register skew passes in both modes. Balancing
-       moves late test clock branches up the tree but never delays an early
-       one.
-     - release_1_0: clock report on the routed extraction
+     - Sign-off's port register skew passes in both modes. In the sixth
+       flow's trials the TAP registers came 0.445 and 0.436 ns under the
+       mean, within the spread; SRAM pins still come up to 80 ps after the
+       earliest register.
+     - release_1_0 and sixth_flow: clock report on the routed extraction
    * - I-16
      - The listed weakness of three unpredicted starts in one store window
        loses the middle start, not the third as the specification said.

@@ -355,13 +355,20 @@ corners. Ideal clocks before the clock tree, propagated after it.
      - 0
      - DRC and LVS pass
      - 1,622,544
-   * - ``sixth_flow``, trial, ECO
+   * - ``sixth_flow``, first trial, ECO
      - final database, sign-off checks in part
      - -0.094 / -0.094
      - +0.030
      - 0
      - 0 router violations after 8 passes
      - 1,629,700
+   * - ``sixth_flow``, second trial, ECO
+     - final database, sign-off checks in part
+     - +0.027 / 0
+     - +0.029
+     - 0
+     - 0 router violations after 6 passes
+     - 1,629,672
 
 From ``rc_correlation`` on, every figure is at sign-off's corner RC
 (capacitance times 1.12 at slow and 0.88 at fast); the rows above it are at

@@ -125,8 +125,8 @@ Command                           Time    Result
                                           pads carry 20.0 to 28.4% and VSS pads 16.8 to 32.3%
 ``make gate-sdf-fast``            69 min  scan shift on all 8 chains and BIST through the TAP pass
                                           in Icarus with the fast SDF, the first shift run with it
-``make gate-sdf-slow``            (see    started after the fast run; result in the closing lines
-                                  below)  of this record
+``make gate-sdf-slow``            60 min  scan shift on all 8 chains and BIST through the TAP pass
+                                          in Icarus with the slow SDF
 ================================  ======  ===========================================================
 
 The pad tables of the integration notes were compared with the release's

@@ -88,43 +88,54 @@ ran at 6 threads beside other work. Its final database failed sign-off's
 clock-pin slew on 4 pacer row registers, worst 173.6 ps at typical on
 channel_rows[11].row[4], whose gate drives it 185 um away. On the global
 route that pin had read 0.153 ns at slow, under the threshold. The second
-trial, commit 11035fc at 8 threads, repairs to 0.12 ns, which on the tree
-stage left 2 pins over 0.12 ns (worst 0.193 ns, both then buffered); it
-was still running when this record was first committed. Sign-off ran on
-each final database with ``--only`` and its own output folder, for the
-timing, layout and power checks (DRC, LVS and the function checks not).
+trial, commit 11035fc at 8 threads, repairs to 0.12 ns. Its tree stage
+found 81 pins over 0.12 ns on 50 nets, buffered 39 drivers and copied 21
+buffers, and after balancing left 2 pins over (worst 0.193 ns), which the
+second pass buffered. Its ECO first stopped on GRT-0703 (below), and ran
+through with commit bb2b8d7's change from 10 threads on. Sign-off ran on
+each final database with ``--only`` and its own output folder: slack,
+clocks, electrical, routing, antenna and parasitics on both, and placement,
+grid, corners, sdc, constrained, exceptions, IR and power on the first
+(DRC, LVS and the function checks on neither).
 
-==============================  ==================  ==================
-Figure                          Release 1.0         First trial
-==============================  ==================  ==================
-clock pins over 0.15 ns at      81 on 39 nets,      18 on 18 nets,
+==============================  ==================  ==================  ==================
+Figure                          Release 1.0         First trial         Second trial
+==============================  ==================  ==================  ==================
+clock pins over 0.15 ns at      81 on 39 nets,      18 on 18 nets,      not listed
 slow on global route (1)        worst 0.529 ns      worst 0.215 ns
-global route setup / hold (ns)  -0.251 / +0.032     -0.209 / +0.025
-detailed route                  8 passes, 0 left    8 passes, 0 left
-ECO setup on estimates (ns)     +0.134              +0.121
-final setup / hold (ns)         +0.043 / +0.030     -0.094 / +0.030
-sign-off fanout                 16 on two roots     passes
-sign-off capacitance            308.8 fF of 300     passes
-sign-off clock-pin slew at      41 pins, worst      4 pins, worst
-typical                         228.6 ps            173.6 ps
-sign-off port register skew     passes              passes
-core_clk registers at slow,     1.981 to 2.637      1.997 to 2.676
-func (routed extraction, ns)    (mean 2.371)        (mean 2.353)
-same in shift                   1.810 to 2.637      1.898 to 2.676
-                                (0.546 under)       (0.445 under)
-SRAM clock pins at slow (ns)    1.796 to 2.372      1.879 to 2.034
-cell area (um2)                 1,622,544           1,629,700
-==============================  ==================  ==================
+global route setup / hold (ns)  -0.251 / +0.032     -0.209 / +0.025     -0.148 / +0.003
+detailed route                  8 passes, 0 left    8 passes, 0 left    6 passes, 0 left
+ECO setup on estimates (ns)     +0.134              +0.121              not read (2)
+final setup / hold (ns)         +0.043 / +0.030     -0.094 / +0.030     +0.027 / +0.029
+sign-off fanout                 16 on two roots     passes              passes
+sign-off capacitance            308.8 fF of 300     passes              passes
+sign-off clock-pin slew at      41 pins, worst      4 pins, worst       0 pins, worst
+typical                         228.6 ps            173.6 ps            103.6 ps
+sign-off port register skew     passes              passes              passes
+core_clk registers at slow,     1.981 to 2.637      1.997 to 2.676      2.006 to 2.768
+func (routed extraction, ns)    (mean 2.371)        (mean 2.353)        (mean 2.367)
+same in shift                   1.810 to 2.637      1.898 to 2.676      1.920 to 2.768
+                                (0.546 under)       (0.445 under)       (0.436 under)
+SRAM clock pins at slow (ns)    1.796 to 2.372      1.879 to 2.034      1.880 to 2.086
+cell area (um2)                 1,622,544           1,629,700           1,629,672
+==============================  ==================  ==================  ==================
 
 (1) Our own listing of register and SRAM clock pins: on the release
-build's global-route database, and on the trial's tree database with a
-global route of its own.
+build's global-route database, and on the first trial's tree database with
+a global route of its own.
+(2) The session's own figures came after its final global route, which
+leaves the routed nets without wire in the timer; bb2b8d7 reads the
+extraction again before them.
 
 The ECO's second look at nets that it routes again buffered 10 of them in
-the first trial, at 226 to 294 fF on drivers limited to 300 fF, and sign-off
-found no capacitance, slew or fanout pin over its limit in any mode or
-corner. Its fail item says only that nothing is left under the pending
-row.
+the first trial and 6 in the second, at 226 to 294 fF on drivers limited
+to 300 fF. In both trials sign-off found no capacitance, slew or fanout pin
+over its limit in any mode or corner (worst fanout 7). In the second trial
+no register clock pin was over 150 ps at typical either (worst 103.6 ps at
+positioner channel_row[4].rd[1]), and port register skew passed in every
+mode and corner. The electrical and clocks checks then fail only on their
+own item that nothing is left under the pending rows, which stay until a
+whole sign-off run of a ``make signoff`` build shows the same.
 
 Setup after the ECO
 -------------------
@@ -144,21 +155,33 @@ incremental global route updated a resized gate's net. Taking the antenna
 diodes out first, and clearing the database's route guides as well, gave
 the same error. The flow keeps one ECO round.
 
+The second trial's ECO then stopped on the same error in its first round,
+at the first move of setup repair. The ECO now repairs with no incremental
+global route open and routes the changed nets globally once the repair is
+done (commit bb2b8d7). With that, the second trial's func session added 82
+cells and took out the wires of 114 nets, the test session added 2 hold
+buffers, the route of the changes reached 0 violations, and the antenna
+rounds found 27, 1 and 0 nets. The final extraction read setup +0.027 ns
+and hold +0.029 ns, and sign-off's slack check passed all 84 items. The
+committed script also reads the extraction again before its own figures,
+a reporting step that the trial did not have.
+
 What failed or went unchecked
 -----------------------------
 
-* The first trial's setup miss of -0.094 ns, and the second ECO round
-  that stopped on GRT-0703.
-* Clock-pin slew at typical on 4 pacer row registers in the first trial.
+* The first trial's setup miss of -0.094 ns. The second trial met setup by
+  0.027 ns on the same kind of path, so the ECO's route can still take up
+  to 0.2 ns from a path that its 0.1 ns margin covers only in part.
+* The second ECO round, which stopped on GRT-0703.
 * The trials ran only part of sign-off: DRC, LVS, the function and logic
-  checks, crossings and the record were not run on their databases.
+  checks, crossings, IR and the record were not run on the second trial's
+  database.
 * The trials reused the release build's placement through content stamps
-  rather than running ``make signoff`` from a clean checkout. The first
-  trial also renewed two ECO stamps by hand when an edit that did not
-  change the first round's commands was made to the ECO script, rather
-  than repeating that round.
-* The shift-mode spread of the TAP's registers is not addressed.
-
-Commit 80309f5 moved the tree stage's repeated code into shared procs. On
-the release placement its tree stage gave the same messages and the same
-stage figures, to the last digit, as commit 11035fc's.
+  rather than running ``make signoff`` from a clean checkout. In the first
+  trial the ECO's stamps were renewed by hand after an edit to the ECO
+  script that did not change its first round's commands. In the second, a
+  make started with 80309f5's tree script was stopped after it had
+  rewritten the tree stage's stamp; the stamp was put back by hand and the
+  trial went on with 11035fc's tree script.
+* SRAM clock pins come up to 80 ps after the earliest func register at
+  slow in the second trial.

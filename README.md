@@ -39,17 +39,19 @@ extraction as a prerequisite (fixed since, and passing when run by hand
 on the same database).
 
 After the release, the tree stage and the ECO changed at the causes of the
-clocks and electrical misses (`runs/sixth_flow.rst`, commit 11035fc): every
-clock net is held to a fanout of 8, clock-pin slew is repaired at its
-driver on global-route parasitics, and nets that the ECO routes again are
-kept under 70% of their driver's load limit. A first trial of those
-changes from the release placement, through the ECO and the GDS, passed
-sign-off's electrical check, left 4 clock pins over 150 ps (worst 173.6
-ps), and missed setup by 0.094 ns on one endpoint after the ECO's route,
-where the release had +0.043 ns. Its figures and what it left open are in
-that record. A `make signoff` of the changed flow has not run yet. The workload run
-also gained a check that catches one more mutant
-(`runs/mutant_survivors.rst`).
+clocks and electrical misses (`runs/sixth_flow.rst`, commits 11035fc,
+80309f5 and bb2b8d7): every clock net is held to a fanout of 8, clock-pin
+slew is repaired at its driver on global-route parasitics, nets that the
+ECO routes again are kept under 70% of their driver's load limit, and the
+ECO repairs with no incremental global route open, since that route
+stopped on GRT-0703 in a trial. The second trial of those changes, from the
+release placement through the ECO and the GDS, passed sign-off's slack
+(setup +0.027 ns, hold +0.029 ns), clocks (worst clock-pin slew 103.6 ps at
+typical) and electrical checks, with only the tool item of routing open.
+DRC, LVS and the function checks were not run on it, and a `make signoff`
+of the changed flow has not run yet, so release 1.0 stands and the pending
+rows stay. The workload run also gained a check that catches one more
+mutant (`runs/mutant_survivors.rst`).
 
 Sign-off's routing check counts the chip's ports against Metal5 and fails
 on any padded layout, since the kit puts the bond pads on TopMetal2. The
@@ -96,8 +98,8 @@ corner (1.08 V, 125 C) with 5% derates unless a row says otherwise.
 | Full rate, both directions | 100% | full_rate_pct 100.0; the twelve runs also pass in gate simulation of the final netlist | signoff bench and gatesim |
 | Line and branch coverage | 90% | 98.1% of lines, 96.0% of branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20 (18 of 20 with the later workload check) | signoff mutants; `runs/mutant_survivors.rst` |
-| Scan | 8 chains | 8 chains of 1,625 to 1,627 flops (13,012 scan flops and one lockup latch); shift of the final netlist passes on every chain in Verilator, and in Icarus with the fast SDF | `make scan-shift`, `make gate-sdf-fast` |
-| Memory BIST on the netlist | every SRAM, both 2P ports | status 001 through the TAP in Icarus with the kit's cell models, and the bench's mbist run in Verilator with Liberty models; with one 2P port B held at zero only that engine fails; with the fast SDF in Icarus, BIST through the TAP passes too | `make mbist-gate mbist-gate-icarus mbist-gate-broken`, `make gate-sdf-fast` |
+| Scan | 8 chains | 8 chains of 1,625 to 1,627 flops (13,012 scan flops and one lockup latch); shift of the final netlist passes on every chain in Verilator, and in Icarus with the slow and with the fast SDF | `make scan-shift`, `make gate-sdf-slow gate-sdf-fast` |
+| Memory BIST on the netlist | every SRAM, both 2P ports | status 001 through the TAP in Icarus with the kit's cell models, and the bench's mbist run in Verilator with Liberty models; with one 2P port B held at zero only that engine fails; with the slow and with the fast SDF in Icarus, BIST through the TAP passes too (the Icarus copy of the SDF leaves out wire delays and Icarus runs no timing checks, `runs/gate_sdf.rst`) | `make mbist-gate mbist-gate-icarus mbist-gate-broken`, `make gate-sdf-slow gate-sdf-fast` |
 | Power at the workload | (reported) | 88.66 mW at typical in func (clock tree 36.88, pads 14.18, SRAMs 1.17, leakage 0.03 mW); glitch power left out | signoff power |
 | Static IR drop per rail | 1.6% at workload power, 2% at 1.25 times | 0.320% on VDD and 0.515% on VSS at the workload power; 0.400% and 0.644% at 1.25 times, worst at the core centre | signoff ir, `make grid-report` |
 | Supply pad currents | the four sides share the load | VDD pads 20.0 to 28.4%, VSS pads 16.8 to 32.3% of the rail's current | `make grid-report` |
