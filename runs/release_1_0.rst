@@ -20,24 +20,23 @@ fifth flow's run.
 Wall time
 ---------
 
-=====================================  ==========  ==============================================
-Step                                   Time        Result
-=====================================  ==========  ==============================================
-synthesis, constraints, floorplan,     1 min 28 s  89,747 cells after synthesis
-grid
-placement and scan stitching           17 min 28 s 70,454 cells, setup +0.128 ns (ideal clocks)
-clock tree                             5 min 22 s  setup +0.100 ns, hold +0.030 ns
-test-mode hold                         2 min 56 s  hold +0.030 ns in test mode
-global route                           3 min 33 s  no overflow, setup -0.251 ns, hold +0.032 ns
-route preparation                      4 min 1 s
-detailed route                         27 min 18 s 35,852 violations after pass 0, 0 after pass 8
-extraction and report                  1 min 22 s  setup -0.594 ns, hold -0.094 ns
-ECO, func session                      2 min 41 s  setup +0.134 ns, hold +0.030 ns on estimates
-ECO, test session                      32 min 25 s route of the changes, antenna rounds (38, 3, 0)
-final database and GDS                 5 min 39 s
-whole ``signoff run --record``         1 h 30 min  SIGNOFF OPEN (the drc check ran 5,431 s of it)
-hand-off views and own checks          34 min      14 of 15 steps pass; correlation failed (below)
-=====================================  ==========  ==============================================
+=======================================  ===========  ===============================================
+Step                                     Time         Result
+=======================================  ===========  ===============================================
+synthesis, constraints, floorplan, grid  1 min 28 s   89,747 cells after synthesis
+placement and scan stitching             17 min 28 s  70,454 cells, setup +0.128 ns (ideal clocks)
+clock tree                               5 min 22 s   setup +0.100 ns, hold +0.030 ns
+test-mode hold                           2 min 56 s   hold +0.030 ns in test mode
+global route                             3 min 33 s   no overflow, setup -0.251 ns, hold +0.032 ns
+route preparation                        4 min 1 s
+detailed route                           27 min 18 s  35,852 violations after pass 0, 0 after pass 8
+extraction and report                    1 min 22 s   setup -0.594 ns, hold -0.094 ns
+ECO, func session                        2 min 41 s   setup +0.134 ns, hold +0.030 ns on estimates
+ECO, test session                        32 min 25 s  route of the changes, antenna rounds (38, 3, 0)
+final database and GDS                   5 min 39 s
+whole ``signoff run --record``           1 h 30 min   SIGNOFF OPEN (the drc check ran 5,431 s of it)
+hand-off views and own checks            34 min       14 of 15 steps pass; correlation failed (below)
+=======================================  ===========  ===============================================
 
 The rebuild from an empty build folder to GDS took 1 h 44 min and the
 sign-off run 1 h 31 min. The whole ``make signoff`` ended after 3 h 49 min
