@@ -46,8 +46,10 @@ ECO routes again are kept under 70% of their driver's load limit, and the
 ECO repairs with no incremental global route open, since that route
 stopped on GRT-0703 in a trial. The second trial of those changes, from the
 release placement through the ECO and the GDS, passed sign-off's slack
-(setup +0.027 ns, hold +0.029 ns), clocks (worst clock-pin slew 103.6 ps at
-typical) and electrical checks, with only the tool item of routing open.
+check (setup +0.027 ns, hold +0.029 ns) and had no item over its limit in
+the clocks (worst clock-pin slew 103.6 ps at typical) and electrical
+checks. Those two failed only on their item that nothing is left under
+their pending rows, and routing only on its tool item.
 DRC, LVS and the function checks were not run on it, and a `make signoff`
 of the changed flow has not run yet, so release 1.0 stands and the pending
 rows stay. The workload run also gained a check that catches one more
