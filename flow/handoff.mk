@@ -62,10 +62,12 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 # Sign-off from a clean build folder. Every step runs; the summary line
 # counts them and the target fails on any miss.
 SIGNOFF_STEPS := rebuild signoff-run handoff scan-shift scan-shift-broken mbist-gate mbist-gate-icarus \
-  mbist-gate-broken current-density grid-report clock-report utilization signal-layers correlation x-check
+  mbist-gate-broken current-density grid-report clock-report clock-spread utilization signal-layers correlation \
+  x-check
 
 .PHONY: signoff rebuild signoff-run scan-shift current-density grid-report clock-report utilization \
-  signal-layers correlation x-check check-cases signal-layers-cases grid-report-cases
+  signal-layers correlation x-check check-cases signal-layers-cases grid-report-cases clock-spread \
+  clock-spread-cases
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
@@ -136,6 +138,13 @@ clock-report: scripts/clock_report.tcl $(ROUTED:.odb=.spef)
 	    SPEF=$(basename $(ROUTED))_$$corner.spef $(OPENROAD) scripts/clock_report.tcl || exit 1; \
 	done; done
 
+# core_clk registers within 0.5 ns of their mean and 3.0 ns of insertion at
+# slow in every mode, and every SRAM clock pin ahead of that mean
+CLOCK_REPORTS := $(foreach mode,$(MODES),$(BUILD)/reports/6_final_clocks_$(if $(filter func,$(mode)),,$(mode)_)slow.rpt)
+
+clock-spread: scripts/clock_spread.py
+	python3 scripts/clock_spread.py $(CLOCK_REPORTS)
+
 utilization: scripts/utilization.tcl
 	NUM_CORES=1 ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/utilization.tcl
 
@@ -158,7 +167,7 @@ correlation: scripts/correlation.tcl $(ROUTED:.odb=.spef)
 	  REPORT=$(BUILD)/reports/correlation.rpt $(OPENROAD) scripts/correlation.tcl
 
 # The project's own checks on bad inputs
-check-cases: signal-layers-cases grid-report-cases
+check-cases: signal-layers-cases grid-report-cases clock-spread-cases
 
 # A bad case counts only when the check exits with 1 and its report names
 # the planted fault, so a crash or an unreadable case does not pass.
@@ -190,3 +199,20 @@ grid-report-cases: scripts/grid_report.py scripts/current_density.py
 	$(GRID_CASE_RUN) --signoff $(GRID_CASE)/pass --out $(BUILD)/reports/grid_case_pass
 	$(GRID_CASE_RUN) --signoff $(GRID_CASE)/over --out $(BUILD)/reports/grid_case_over; \
 	  status=$$?; if [ $$status -ne 1 ]; then echo "grid case over: exit $$status, expected 1"; exit 1; fi
+
+# Each bad case must exit 1 and name its miss; an unread report exits 2
+CLOCK_SPREAD_CASES := tests/cases/clock_spread
+bad_clock_spread_case = python3 scripts/clock_spread.py $(CLOCK_SPREAD_CASES)/$(1).rpt \
+  > $(BUILD)/reports/clock_spread_$(1).log; \
+  status=$$?; cat $(BUILD)/reports/clock_spread_$(1).log; \
+  test $$status -eq $(3) && grep -qF '$(2)' $(BUILD)/reports/clock_spread_$(1).log
+
+clock-spread-cases: scripts/clock_spread.py $(wildcard $(CLOCK_SPREAD_CASES)/*.rpt)
+	mkdir -p $(BUILD)/reports
+	python3 scripts/clock_spread.py $(CLOCK_SPREAD_CASES)/pass.rpt $(CLOCK_SPREAD_CASES)/fast_only.rpt
+	$(call bad_clock_spread_case,early_register,earliest register 0.546 ns under the mean,1)
+	$(call bad_clock_spread_case,late_register,latest register 0.533 ns over the mean,1)
+	$(call bad_clock_spread_case,insertion,insertion 3.050 ns,1)
+	$(call bad_clock_spread_case,late_sram,latest SRAM pin 2.372 ns not before the register mean,1)
+	$(call bad_clock_spread_case,fast_only,no slow-corner report,2)
+	$(call bad_clock_spread_case,unread,unread line,2)

@@ -144,7 +144,8 @@ kit under `$PDK_ROOT`.
 | `make gds` | the final database and the GDS with seal ring and fill |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode and the pad order in `build/lodestar/handoff/` |
 | `make signoff` | a clean rebuild to GDS, the whole `signoff run --record` (commit `runs/signoff.csv` after it), the hand-off views and the project's own scripts (scan shift, BIST on the netlist, current density, grid report, clock spread, utilization, signal layers, flow and sign-off timing side by side, four-state check) |
-| `make check-cases` | the project's own checks on bad inputs (signal layers, grid report); part of `make ci` |
+| `make check-cases` | the project's own checks on bad inputs (signal layers, grid report, clock spread); part of `make ci` |
+| `make clock-spread` | fails unless the core_clk registers lie within 0.5 ns of their mean and 3.0 ns of insertion at slow in every mode, with every SRAM clock pin ahead of that mean (reads the reports of `make clock-report`) |
 | `make grid-report` | IR drop, current density and pad currents of the last sign-off run, with drop maps, into `build/lodestar/reports/grid/` |
 
 Each flow stage saves a database in `build/lodestar/` and is redone only when
