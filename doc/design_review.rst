@@ -229,7 +229,8 @@ when that run passes, and the result is kept in its run record.
        scale and the LEF's via resistance, and margins are 0.1 ns of setup
        and 0.03 ns of hold.
      - rc_correlation: 40 endpoints equal to the picosecond on the trial
-       third ECO database (``make correlation`` in make signoff)
+       third ECO database; release_1_1: ``make correlation`` in make
+       signoff, 40 of 40 endpoints equal to sign-off's
    * - I-2
      - The core_clk tree hung every clock gate at leaf depth and built its
        registers' subtrees below, so register arrivals at slow spread from
@@ -239,8 +240,9 @@ when that run passes, and the result is kept in its run record.
        late gated branches and the test muxes' inputs moved up the tree to
        trunk taps, the SRAM clock pins ahead of every register.
      - fourth_flow: func within 0.32 ns of the mean, insertion 2.88 ns;
-       fifth_flow, on global-route parasitics: func within 0.38 ns,
-       insertion 2.81 ns, scan modes 0.53 ns under the mean (open)
+       release_1_1 (``make clock-spread``, routed extraction): func within
+       0.40 ns, scan modes 0.436 ns under the mean, insertion 2.77 ns;
+       port register skew passes
    * - I-3
      - 2P SRAM B_DOUT nets loaded their pins over 64 fF, and SRAM A_BM and
        B_MEN inputs, driven by small gates from 200 um away, missed their
@@ -250,7 +252,8 @@ when that run passes, and the result is kept in its run record.
        20% slew and capacitance margins in repair from placement on, and no
        buf_1 among repair cells.
      - fifth_flow: the ECO on the extracted wires found 17 slew and 15
-       capacitance misses and repaired them; the sign-off figure is open
+       capacitance misses and repaired them; release_1_1: sign-off's
+       electrical check passes at every corner
    * - I-4
      - The worst setup path (config_port fetch_index to staged_crc, an
        a221oi_1 driving 113 fF) came from config_port's queue and CRC logic
@@ -261,15 +264,19 @@ when that run passes, and the result is kept in its run record.
        o21ai_1 driving 202 fF round the SRAM band. The ECO on the
        extracted wires took setup to +0.134 ns. No placement or RTL change
        yet.
-     - fifth_flow (sign-off figure open)
+     - release_1_1: setup +0.027 ns at slow; the worst path is now
+       justification sample_channel[0] to filter_fill[6], which crosses
+       the core twice. Keeping the unit's cells together was not tried
+       (open)
    * - I-5
      - Sign-off's routing check counts the bond pads on TopMetal2 against
        the Metal5 limit and fails on any padded layout.
      - minor
      - A pending row marked as a tool item, and the project's own check of
        signal wiring on Metal1 to Metal5.
-     - ``make signal-layers`` (passes on the trial third ECO database) and
-       ``make check-cases`` (fails on a wire on TopMetal1)
+     - ``make signal-layers`` (passes on release_1_1) and ``make
+       check-cases`` (fails on a wire on TopMetal1); sign-off 1.6d still
+       counts the bond pads
    * - I-6
      - A clean rebuild took more than one session: detailed route 2 h 50 min
        in 22 passes with 27,094 violations after the first, mostly on
@@ -279,8 +286,8 @@ when that run passes, and the result is kept in its run record.
        repair and the route), and the tree without its double-spacing
        rule. The placement of the crowded centre is unchanged.
      - fifth_flow: global route 6 min without overflow, detailed route
-       0 violations after 8 passes in 39 min; the wall time of make signoff
-       is open
+       0 violations after 8 passes in 39 min; release_1_1: 0 violations
+       after 6 passes in 25 min, make signoff 3 h 13 min
    * - I-7
      - The north and south VSS pads' straps stopped at the VDD ring, so they
        fed the core only through the pad rails and carried 8.1% and 10.6%
@@ -288,8 +295,8 @@ when that run passes, and the result is kept in its run record.
      - minor
      - A TopMetal1 strap under the VDD ring and a TopVia2 array into the
        VSS ring at each of the two pads.
-     - grid report (``make grid-report``); the grid stage with the fix
-       gives about 17% and 23%, a sign-off run of it is open
+     - grid report (``make grid-report``); release_1_1: VSS pads carry
+       16.7 to 32.3%
    * - I-8
      - Verilator turns the kit flop primitive's clock rows into blocking
        assignments, so the SRAM models sample after the edge and the
@@ -333,8 +340,8 @@ when that run passes, and the result is kept in its run record.
      - Every clock net over 8 loads is split by place, with a copy of its
        buffer where the parent net has room and a buffer a level down
        elsewhere.
-     - sixth_flow: sign-off's fanout items pass on both trials' final
-       databases (worst fanout 7)
+     - sixth_flow and release_1_1: sign-off's fanout items pass (worst
+       fanout 7)
    * - I-13
      - 41 register clock pins over 150 ps of slew at typical: tck leaf
        buffers 300 um and more from their registers, a register hung on a
@@ -344,8 +351,8 @@ when that run passes, and the result is kept in its run record.
      - Slew repaired at the driver on global-route parasitics, leaves split
        to 150 um whatever their parent's load, and a macro pin taken at its
        own place.
-     - sixth_flow: on the second trial's final database no register clock
-       pin is over 150 ps at typical (worst 103.6 ps)
+     - sixth_flow and release_1_1: no register clock pin over 150 ps at
+       typical (worst 103.6 ps)
    * - I-14
      - The ECO routes the nets it changed in a fuller layout than the first
        route, and one enable net came back from 240 to 300 fF of wire
@@ -353,7 +360,7 @@ when that run passes, and the result is kept in its run record.
      - minor
      - A changed net whose standard-cell driver carries more than 70% of
        its load limit gets a buffer beside the driver.
-     - sixth_flow: the trials' ECOs buffered 10 and 6 such nets, and
+     - sixth_flow and release_1_1: the ECO buffered 6 such nets, and
        sign-off's capacitance items pass
    * - I-15
      - In shift and capture the TAP's registers are clocked 0.546 ns before
@@ -364,7 +371,9 @@ when that run passes, and the result is kept in its run record.
        flow's trials the TAP registers came 0.445 and 0.436 ns under the
        mean, within the spread; SRAM pins still come up to 80 ps after the
        earliest register.
-     - release_1_0 and sixth_flow: clock report on the routed extraction
+     - release_1_1: ``make clock-spread`` passes (TAP registers 0.436 ns
+       under the mean, SRAM pins ahead of the mean); SRAM pins up to 80 ps
+       after the earliest register stay open
    * - I-16
      - The listed weakness of three unpredicted starts in one store window
        loses the middle start, not the third as the specification said.

@@ -369,14 +369,20 @@ corners. Ideal clocks before the clock tree, propagated after it.
      - 0
      - 0 router violations after 6 passes
      - 1,629,672
+   * - ``release_1_1``, make signoff from a clean checkout
+     - signed-off GDS (SIGNOFF OPEN, tool item only)
+     - +0.027 / 0
+     - +0.029
+     - 0
+     - DRC and LVS pass
+     - 1,631,719
 
 From ``rc_correlation`` on, every figure is at sign-off's corner RC
 (capacitance times 1.12 at slow and 0.88 at fast); the rows above it are at
 the kit's nominal RC, which read setup about 0.46 ns better than sign-off.
 
 ``signoff.csv`` holds the figures of the last recorded whole sign-off run,
-written by ``signoff run --record`` (the fifth flow's run, and release 1.0,
-whose figures were the same).
+written by ``signoff run --record`` (release 1.1).
 ``gate_sdf.rst`` records the gate simulations with SDF.
 ``flow_checks.rst`` records the flow's own checks on bad inputs, and
 ``channel_count.rst`` the choice of 48 channels. The first, second and
@@ -386,4 +392,5 @@ pads (``flow_checks.rst``), which the timing at these stages does not
 depend on.
 
 The record Mutant survivors covers the survivors of the mutation check and
-the workload step added for one of them.
+the workload step added for one of them, and the record Mutant proofs the
+formal proofs started on them.

@@ -97,8 +97,8 @@ Commands
 
 ::
 
-   scripts/mutant_proofs/run.sh /var/cache/lodestar/mp_build/run
-   scripts/mutant_proofs/run.sh --broken /var/cache/lodestar/mp_build/run
+   scripts/mutant_proofs/run.sh build/mutant_proofs
+   scripts/mutant_proofs/run.sh --broken build/mutant_proofs
 
 The mutant 1 figure comes from ``sby -f deframer.sby`` in the build folder,
 with the same files that ``run.sh`` writes.

@@ -7,7 +7,7 @@ of the line frame, with the number of client bytes per container chosen from
 the fill of the channel's elastic store. The chip is one flat level in IHP
 SG13G2 with a 75-pad ring, eight SRAM macros and a core clock of 116.64 MHz.
 
-<img src="runs/release_1_0.png" width="320" alt="Routed design, release 1.0">
+<img src="runs/release_1_1.png" width="320" alt="Routed design, release 1.1">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -17,43 +17,31 @@ recorded in [runs/](runs/index.rst).
 
 ## Status
 
-**Release 1.0** is the design that `make signoff` built from a clean
-checkout of commit 6318167 (RTL d435bf0), recorded in
-`runs/release_1_0.rst`. The design is **not signed off**: the whole
-`signoff run` says SIGNOFF OPEN. DRC, LVS, antennas, IR drop, slack in
-every mode and corner, equivalence, the RTL proof, gate simulation and the
-bench pass. Three checks fail on items that `signoff/pending` lists:
+**Release 1.1** is the design that `make signoff` built from a clean
+checkout of commit 815eb85 (RTL d435bf0), recorded in
+`runs/release_1_1.rst`. The design is **not signed off**: the whole
+`signoff run` says SIGNOFF OPEN, and the only open item is routing's
+top-layer item, a tool item (below). 27 checks pass, among them DRC, LVS,
+antennas, IR drop, slack in every mode and corner (setup +0.027 ns at
+slow, hold +0.029 ns at fast), clocks (worst clock-pin slew 103.6 ps at
+typical), electrical (worst fanout 7, no slew or capacitance miss),
+equivalence, the RTL proof, gate simulation and the bench.
 
-- clocks: 41 of 13,013 register clock pins over 150 ps of slew at
-  typical, worst 228.6 ps;
-- electrical: fanout 16 against 8 on two clock tree roots, and one enable
-  net at 308.8 fF against 300;
-- routing: the top-layer item, which counts the bond pads on TopMetal2 and
-  is a tool item (below).
+The rebuild from an empty build folder to GDS took 1 h 40 min at 8
+threads, and the sign-off run 1 h 5 min. The whole `make signoff`, with
+the hand-off views and the project's own checks, took 3 h 13 min and
+ended with 16 of 16 steps passed: scan shift on every chain, BIST on the
+netlist, current density, grid report, clock report and clock spread,
+utilization, signal layers, flow and sign-off timing side by side (40 of
+40 endpoints equal), and the four-state check.
 
-The rebuild from an empty build folder to GDS took 1 h 44 min at 8
-threads, and the sign-off run 1 h 31 min. The whole `make signoff`, with
-the hand-off views and the project's own checks, took 3 h 49 min and
-ended with 14 of 15 steps passed: `make correlation` lacked the routed
-extraction as a prerequisite (fixed since, and passing when run by hand
-on the same database).
-
-After the release, the tree stage and the ECO changed at the causes of the
-clocks and electrical misses (`runs/sixth_flow.rst`, commits 11035fc,
-80309f5 and bb2b8d7): every clock net is held to a fanout of 8, clock-pin
-slew is repaired at its driver on global-route parasitics, nets that the
-ECO routes again are kept under 70% of their driver's load limit, and the
-ECO repairs with no incremental global route open, since that route
-stopped on GRT-0703 in a trial. The second trial of those changes, from the
-release placement through the ECO and the GDS, passed sign-off's slack
-check (setup +0.027 ns, hold +0.029 ns) and had no item over its limit in
-the clocks (worst clock-pin slew 103.6 ps at typical) and electrical
-checks. Those two failed only on their item that nothing is left under
-their pending rows, and routing only on its tool item.
-DRC, LVS and the function checks were not run on it, and a `make signoff`
-of the changed flow has not run yet, so release 1.0 stands and the pending
-rows stay. The workload run also gained a check that catches one more
-mutant (`runs/mutant_survivors.rst`).
+Against release 1.0 (`runs/release_1_0.rst`), the tree stage now holds
+every clock net to a fanout of 8 and repairs clock-pin slew at its driver
+on global-route parasitics, and the ECO buffers any net that it routes
+again over 70% of its driver's load limit (`runs/sixth_flow.rst`). That
+closed the clocks and electrical misses of release 1.0. The setup margin
+is small: the worst path, in the justification unit, crosses the core
+twice.
 
 Sign-off's routing check counts the chip's ports against Metal5 and fails
 on any padded layout, since the kit puts the bond pads on TopMetal2. The
@@ -61,8 +49,9 @@ project's own check, `make signal-layers` (`scripts/signal_layers.tcl`),
 stands in for it: it passes when every signal and clock net's wires and
 vias lie on Metal1 to Metal5 and the only signal shapes above Metal5 are
 the pads' own pins, and `make check-cases` shows it failing on a wire on
-TopMetal1. On release 1.0 it passed with 76,693 routed nets and 65 port
-pins, each on its own bond pad.
+TopMetal1. On release 1.1 it passed with 77,035 routed nets and 65 port
+pins, each on its own bond pad. Sign-off 1.6d was tried again on this
+item and still counts the bond pads.
 
 The channel count was set from the first synthesis, as the specification
 asks. At 63 channels the netlist synthesized to about 56,000 logic cells and
@@ -82,36 +71,41 @@ specification's Floorplan section records the same figures.
 
 ## Targets and results
 
-Release 1.0 (`runs/release_1_0.rst`, commit 6318167, RTL d435bf0), slow
+Release 1.1 (`runs/release_1_1.rst`, commit 815eb85, RTL d435bf0), slow
 corner (1.08 V, 125 C) with 5% derates unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.573 ns | setup WNS +0.043 ns in func and mbist at slow (+2.381 ns in shift and capture), hold +0.030 ns at fast; all 84 slack items pass | signoff slack |
+| Core clock | 8.573 ns | setup WNS +0.027 ns in func and mbist at slow (+2.510 ns in shift and capture), hold +0.029 ns at fast; all 84 slack items pass | signoff slack |
 | Setup uncertainty | 0.26 ns | applied in every mode; signoff sdc passes | signoff sdc |
-| Hold uncertainty | 50 ps | applied; hold passes in every mode and corner, worst +0.030 ns at fast | signoff slack |
+| Hold uncertainty | 50 ps | applied; hold passes in every mode and corner, worst +0.029 ns at fast | signoff slack |
 | Line receive input delay | 5.8 ns | constrained from the clock pin; signoff sdc and slack pass on every lrx port | signoff sdc, slack |
 | Line transmit output delay | 5.1 ns | constrained against the forwarded ltx_clk; slack passes | signoff sdc, slack |
 | Tributary input and output delay | 24 ns and 26 ns | constrained from the clock pin; sdc and slack pass | signoff sdc, slack |
-| Clock-pin slew | 150 ps at typical | **missed**: 41 of 13,013 pins over, worst 228.6 ps at trib_tx's tout_sync (pending) | signoff clocks |
-| Port register skew | signoff's clocks bar | passes in every mode and corner, worst 0.724 ns against 1.2 ns (tck ports, slow) | signoff clocks |
-| Clock spread, core_clk | within 0.5 ns of the mean at slow, insertion at most 3.0 ns | func 1.981 to 2.637 ns (mean 2.371), insertion 2.64 ns; shift and capture from 1.810 ns, **0.546 ns** under the mean (TAP registers); SRAM pins 1.796 to 2.372 ns | `scripts/clock_report.tcl` on the routed extraction (commit 11035fc's script) |
-| Fanout, slew and capacitance | Liberty's limits | **missed**: fanout 16 on two clock tree roots, 308.8 fF against 300 on one enable net; slew passes (pending) | signoff electrical |
+| Clock-pin slew | 150 ps at typical | 0 of 13,013 pins over, worst 103.6 ps | signoff clocks |
+| Port register skew | signoff's clocks bar | passes in every mode and corner, worst 0.449 ns against 1.2 ns (tck ports, slow) | signoff clocks |
+| Clock spread, core_clk | within 0.5 ns of the mean at slow, insertion at most 3.0 ns | func 2.006 to 2.768 ns (mean 2.367), shift and capture from 1.920 ns (0.436 ns under the mean); SRAM pins 1.880 to 2.086 ns, ahead of the mean | `make clock-report clock-spread` on the routed extraction |
+| Fanout, slew and capacitance | Liberty's limits | every item passes at every corner, worst fanout 7 | signoff electrical |
 | Full rate, both directions | 100% | full_rate_pct 100.0; the twelve runs also pass in gate simulation of the final netlist | signoff bench and gatesim |
 | Line and branch coverage | 90% | 98.1% of lines, 96.0% of branches | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20 (18 of 20 with the later workload check) | signoff mutants; `runs/mutant_survivors.rst` |
-| Scan | 8 chains | 8 chains of 1,625 to 1,627 flops (13,012 scan flops and one lockup latch); shift of the final netlist passes on every chain in Verilator, and in Icarus with the slow and with the fast SDF | `make scan-shift`, `make gate-sdf-slow gate-sdf-fast` |
-| Memory BIST on the netlist | every SRAM, both 2P ports | status 001 through the TAP in Icarus with the kit's cell models, and the bench's mbist run in Verilator with Liberty models; with one 2P port B held at zero only that engine fails; with the slow and with the fast SDF in Icarus, BIST through the TAP passes too (the Icarus copy of the SDF leaves out wire delays and Icarus runs no timing checks, `runs/gate_sdf.rst`) | `make mbist-gate mbist-gate-icarus mbist-gate-broken`, `make gate-sdf-slow gate-sdf-fast` |
-| Power at the workload | (reported) | 88.66 mW at typical in func (clock tree 36.88, pads 14.18, SRAMs 1.17, leakage 0.03 mW); glitch power left out | signoff power |
-| Static IR drop per rail | 1.6% at workload power, 2% at 1.25 times | 0.320% on VDD and 0.515% on VSS at the workload power; 0.400% and 0.644% at 1.25 times, worst at the core centre | signoff ir, `make grid-report` |
-| Supply pad currents | the four sides share the load | VDD pads 20.0 to 28.4%, VSS pads 16.8 to 32.3% of the rail's current | `make grid-report` |
-| Current density | 70% of the DC limit | at 1.25 times the workload current, worst strap a Metal1 rail at 49.8% of the DC limit, worst via TopVia1 at 4.9%, worst pad strap TopMetal2 at 9.7% | `make grid-report` |
-| Flow and sign-off timing | equal | the flow's 20 worst setup and 20 worst hold endpoints equal sign-off's to 0.000 ns | `make correlation` (failed in `make signoff` for a missing prerequisite, since fixed; run by hand on the same database) |
-| DRC and LVS | clean | both pass: LVS 27 items; DRC 863 rules, no counted marker (866 Pad.fR markers inside the kit's bond pad and I/O cells, not counted) | signoff drc, lvs |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 | signoff mutants; `runs/mutant_survivors.rst` |
+| Scan | 8 chains | 8 chains of 1,625 to 1,627 flops (13,012 scan flops and one lockup latch); shift of the final netlist passes on every chain in Verilator | `make scan-shift` |
+| Memory BIST on the netlist | every SRAM, both 2P ports | status 001 through the TAP in Icarus with the kit's cell models, and the bench's mbist run in Verilator with Liberty models; with one 2P port B held at zero only that engine fails | `make mbist-gate mbist-gate-icarus mbist-gate-broken` |
+| Power at the workload | (reported) | 90.30 mW at typical in func (clock tree 37.19, pads 14.81, SRAMs 1.23, leakage 0.03 mW); glitch power left out | signoff power |
+| Static IR drop per rail | 1.6% at workload power, 2% at 1.25 times | 0.330% on VDD and 0.360% on VSS at the workload power; 0.412% and 0.450% at 1.25 times, worst at the core centre | signoff ir, `make grid-report` |
+| Supply pad currents | the four sides share the load | VDD pads 20.0 to 28.4%, VSS pads 16.7 to 32.3% of the rail's current | `make grid-report` |
+| Current density | 70% of the DC limit | at 1.25 times the workload current, worst strap a Metal1 rail at 53.2% of the DC limit (VSS), worst via TopVia1 at 5.0%, worst pad strap TopMetal2 at 9.8% | `make current-density grid-report` |
+| Flow and sign-off timing | within 30 ps | the flow's 20 worst setup and 20 worst hold endpoints equal sign-off's to 0.000 ns | `make correlation` |
+| DRC and LVS | clean | both pass: LVS 27 items; DRC no counted marker (866 Pad.fR markers inside the kit's bond pad and I/O cells, not counted) | signoff drc, lvs |
 | Antennas | ratio 200 | no net over the ratio | signoff antenna |
-| Router violations | 0 | 0 after 8 passes of detailed route (27 min), 0 after the ECO's route and antenna rounds | `runs/release_1_0.rst` |
-| Placed cells | 32,000 (estimate) | 70,454 at placement, 77,220 at the end (22,403 buffers, 3,985 of them in clock trees), 1,622,544 um2; utilization 61.15% | signoff placement, `make utilization` |
-| Rebuild time | `make signoff` within 5.5 h | GDS 1 h 44 min from an empty build folder at 8 threads, sign-off run 1 h 31 min, `make signoff` 3 h 49 min | `runs/release_1_0.rst` |
+| Router violations | 0 | 0 after 6 passes of detailed route (25 min), 0 after the ECO's route and antenna rounds | `runs/release_1_1.rst` |
+| Placed cells | 32,000 (estimate) | 70,454 at placement, 77,570 at the end (22,745 buffers, 4,156 of them in clock trees), 1,631,719 um2; utilization 61.38% | signoff placement, `make utilization` |
+| Rebuild time | `make signoff` within 5.5 h | GDS 1 h 40 min from an empty build folder at 8 threads, sign-off run 1 h 5 min, `make signoff` 3 h 13 min | `runs/release_1_1.rst` |
+
+The SDF simulations of the netlist (`make gate-sdf-slow gate-sdf-fast`)
+last ran on release 1.0, where scan shift on all 8 chains and BIST through
+the TAP passed with both SDF files (`runs/gate_sdf.rst`,
+`runs/release_1_0.rst`). They were not run on release 1.1.
 
 ## Known weaknesses
 
@@ -121,10 +115,11 @@ corner (1.08 V, 125 C) with 5% derates unless a row says otherwise.
 | The deframer loses one of three unpredicted client frame starts within one store window, the middle one | it holds two pending starts per window, and the last start replaces the second entry (seen in a testbench trial, `runs/mutant_survivors.rst`) | that frame start is not marked on the tributary bus, and the channel realigns at the next valid phase; it takes a corrupt or misaligned line to bring three starts in one window |
 | The configuration slot accepts up to floor(P / 8) packets, not min(37, floor(P / 8)) | the deframer and config_port compare the count with floor(P / 8) alone; at 63 channels both are 37, at the built 48 channels the RTL takes up to 49 (seen in a Verilator run of the chip top, where counts of 38 and 49 were executed and only 50 was rejected) | a host that sends 38 to 49 packets in one frame has them executed and answered, where the interface specification says the frame is rejected and PACKET_ERRORS counts it; the testbench never sends more than 37, so no bench run covers it |
 | The TAP has no boundary-scan register | the plan gives the TAP IDCODE and the BIST and scan controls only | board interconnect cannot be tested through JTAG (no EXTEST or SAMPLE) |
-| The twelve testbench runs take 83 to 127 s together | the workload runs sweep every channel over whole line frames | above the 40 s that sign-off advises for repeated runs, so gate simulation and mutation testing are slow |
+| Setup margin is 27 ps at slow | the worst path, justification sample_channel[0] to filter_fill[6], fans out through three buffer levels and crosses the core twice, since the unit's cells are spread over most of its width | none at the rated corner; a later change to placement or routing can take the margin away, and keeping the unit's cells together has not been tried |
+| The twelve testbench runs take 63 to 127 s together, with the load of the machine | the workload runs sweep every channel over whole line frames | above the 40 s that sign-off advises for repeated runs, so gate simulation and mutation testing are slow |
 | The 2P SRAMs' B_MEN comes through the read/write collision compare | the enable is gated combinationally, about 1.8 ns of logic | it stays one of the longer SRAM input paths; the new SRAM pin buffers give it a driver at the pin |
 | The bench's mbist run fails in Verilator with the kit's cell models | Verilator turns the kit flop primitive's clock rows into blocking assignments, so the SRAM models sample the flops after the edge | the netlist BIST runs in Icarus with the kit's models and in Verilator with Liberty models instead |
-| Four mutants survive the full draw and two the control draw | in the full draw deframer first_address bit 6 on start_drop, line_tx_fifo storage, pacer_event_held and the core reset synchronizer's second stage, in the control draw framer_monitor commit and state_init init_address after MBIST. None of them changes what the specifications let a user see (argued from the RTL in the run record Mutant survivors), so no test can catch them | none at the pins, except that the state_init mutant shortens the pass after MBIST by 2 core cycles |
+| Four mutants survive the full draw and two the control draw | in the full draw deframer first_address bit 6 on start_drop, line_tx_fifo storage, pacer_event_held and the core reset synchronizer's second stage, in the control draw framer_monitor commit and state_init init_address after MBIST. None of them changes what the specifications let a user see (argued from the RTL in the run record Mutant survivors), so no test can catch them. A formal proof so far covers only the deframer half of the first (run record Mutant proofs) | none at the pins, except that the state_init mutant shortens the pass after MBIST by 2 core cycles |
 
 ## Building and testing
 
@@ -151,8 +146,9 @@ kit under `$PDK_ROOT`.
 Each flow stage saves a database in `build/lodestar/` and is redone only when
 the content of one of its inputs changes.
 
-The twelve testbench runs took 83 s together in the release 1.0 sign-off
-run, above the 40 s that sign-off recommends for repeated runs in gate
-simulation and mutation testing. The later workload check adds about 3 s. The mutation test catches 26 of the 30
+The twelve testbench runs took 63 s together in the release 1.1 sign-off
+run (83 s in release 1.0's), above the 40 s that
+sign-off recommends for repeated runs in gate simulation and mutation
+testing. The mutation test catches 26 of the 30
 mutants drawn over all modules (the bar is 26) and 18 of the 20 drawn in
 control logic (the bar is 14).
