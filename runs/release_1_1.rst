@@ -169,6 +169,21 @@ fast       func       0.868 to 1.268              1.049        0.822 to 0.988
 fast       shift      0.797 to 1.268              1.044        0.822 to 0.988
 =========  =========  ==========================  ===========  ====================
 
+Skew and insertion of every clock in func, from the same reports (skew is
+the spread of arrival over all sinks, insertion the latest arrival):
+
+==========  =====  ===============  ================  ===============  ================
+Clock       Sinks  Skew slow (ns)   Insertion slow    Skew fast (ns)   Insertion fast
+==========  =====  ===============  ================  ===============  ================
+core_clk    12242  0.888            2.768             0.446            1.268
+lrx_clk     366    0.347            1.967             0.207            0.886
+trib_clk    336    0.380            2.028             0.238            0.948
+tck         93     0.313            2.238             0.229            0.927
+==========  =====  ===============  ================  ===============  ================
+
+ltx_clk is generated at its output pin and clocks no register. core_clk's
+skew includes the SRAM clock pins, which are clocked early on purpose.
+
 The func registers lie within 0.40 ns of the mean at slow and the TAP's
 registers in shift and capture 0.436 ns under it, against 0.5 ns. The
 latest register comes at 2.77 ns, against 3.0 ns. Every SRAM clock pin
