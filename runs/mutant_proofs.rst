@@ -87,7 +87,7 @@ What failed or went unchecked
   (framer_monitor, with init_active rising only while its rst_n is low and
   test_mode low), mutant 5 (async_fifo with both resets asserted together,
   and line_tx using head only while empty is 0) and mutants 17 and 27 have
-  no proof. ``run.sh`` prints them as FAILED or not attempted and exits 1.
+  no proof. ``run.sh`` prints each of them as FAILED and exits 1.
 * The formal model of sg13g2_slgcp_1 was written from the kit's Verilog and
   was not checked against it.
 * The bad-input run ends UNDECIDED, not FAILED, as explained above.
@@ -100,5 +100,15 @@ Commands
    scripts/mutant_proofs/run.sh build/mutant_proofs
    scripts/mutant_proofs/run.sh --broken build/mutant_proofs
 
-The mutant 1 figure comes from ``sby -f deframer.sby`` in the build folder,
-with the same files that ``run.sh`` writes.
+The first figure for mutant 1 (7 min 46 s) comes from ``sby -f
+deframer.sby`` in the build folder, with the same files that ``run.sh``
+writes. The whole ``run.sh`` then ran once at commit 7cf2b49, beside a
+CI run on the same machine, in 10 min 35 s, and exited 1:
+
+::
+
+   mutant 1, deframer: PROVEN by k-induction (smtbmc yices, depth 4) in 634 s
+   mutant 1, pacer side: FAILED, no proof written yet (next_start address read while its valid bit is 0)
+   mutant 90: FAILED, no proof written yet
+   mutant 5: FAILED, no proof written yet
+   mutants 17 and 27: FAILED, not attempted

@@ -72,8 +72,8 @@ else
     echo "mutant 1, pacer side: FAILED, no proof written yet (next_start address read while its valid bit is 0)"
     echo "mutant 90: FAILED, no proof written yet"
     echo "mutant 5: FAILED, no proof written yet"
-    echo "mutants 17 and 27: not attempted"
-    failures=$((failures + 3))
+    echo "mutants 17 and 27: FAILED, not attempted"
+    failures=$((failures + 4))
 fi
 
 [ $failures -eq 0 ]

@@ -132,6 +132,7 @@ kit under `$PDK_ROOT`.
 | `.ci/run` | the test command: runs `make ci` |
 | `make ci` | model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check, the checks on bad inputs, the flow through placement, the floorplan and scan chain check and `signoff run --early` on the placed database |
 | `tb/run.sh [run ...]` | builds the testbench in Verilator and runs the twelve runs |
+| `scripts/mutant_proofs/run.sh DIR` | formal proofs that mutation survivors change no output, with SymbiYosys; only the deframer half of mutant 1 is proven so far, so it exits 1 (`--broken` runs a caught mutant through the same proof, which must fail) |
 | `scripts/xcheck.sh` | four-state simulation of the RTL in Icarus: no output unknown after reset |
 | `make place` | synthesis, floorplan with pads and grid, placement and scan stitching into `build/lodestar/` |
 | `make route` | clock tree, hold repair in functional and test mode, global and detailed route |
