@@ -22,8 +22,10 @@ source constraints/lodestar_electrical.sdc
 # Tester
 # Every other pin is driven and strobed by the tester against core_clk.
 # Scan data enters on tin_data and leaves on tout_data. rst_n reaches the
-# flops directly, so its recovery and removal are timed as well.
-set tester_inputs [get_ports {tin_data[*] tin_sync tin_valid lrx_data[*] lrx_sof tms tdi rst_n}]
+# flops directly, so its recovery and removal are timed as well. scan_en
+# has the same budget; the shift view holds it at 1, the capture view times
+# its edges.
+set tester_inputs [get_ports {tin_data[*] tin_sync tin_valid lrx_data[*] lrx_sof tms tdi rst_n scan_en}]
 set tester_outputs [get_ports {tout_data[*] tout_sync tout_valid ltx_data[*] ltx_sof ltx_clk tdo}]
 # The budgets count from core_clk's edge at its pin.
 set_input_delay -clock core_clk -max 10.0 $tester_inputs

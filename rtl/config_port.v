@@ -49,10 +49,10 @@ module config_port #(
     output reg              trib_soft_reset
 );
 
-    // Packets per frame, from the container size at this channel count
+    // Packets per configuration slot: K = min(37, floor(P / 8)) at this channel count
     localparam CONTAINER_WORDS = 9720 / (NCH + 1);
     localparam PAYLOAD_BYTES = 2 * (CONTAINER_WORDS - 2);
-    localparam PACKETS = PAYLOAD_BYTES / 8;
+    localparam PACKETS = (PAYLOAD_BYTES / 8 < 37) ? PAYLOAD_BYTES / 8 : 37;
     localparam [7:0] PACKET_LIMIT = PACKETS[7:0];
     localparam [5:0] FRAME_LIMIT = PACKETS[5:0];
     localparam COUNTERS = 4 * NCH;

@@ -64,7 +64,8 @@ module deframer #(
     localparam SLOTS = NCH + 1;
     localparam integer CONTAINER_WORDS = 9720 / SLOTS;
     localparam integer PAYLOAD_BYTES = 2 * (CONTAINER_WORDS - 2);
-    localparam integer PACKETS = PAYLOAD_BYTES / 8;
+    // K, the most packets a configuration slot may hold: min(37, floor(P / 8))
+    localparam integer PACKETS = (PAYLOAD_BYTES / 8 < 37) ? PAYLOAD_BYTES / 8 : 37;
     localparam [13:0] LAST_FRAME_WORD = 14'd9719;
     localparam [6:0] CONFIG_SLOT = NCH[6:0];
     localparam [7:0] IDLE_WORD = CONTAINER_WORDS[7:0];
@@ -461,10 +462,10 @@ module deframer #(
 
             wr_ptr_5 <= wr_ptr_4;
             cn_5 <= (overhead_4 & overhead_ok_4) ? received_cn_4[6:0] : cn_4;
-            alarm_5 <= overhead_4 ? ~overhead_ok_4 : alarm_4;
+            alarm_5 <= overhead_4 ? ~overhead_ok_4 & enabled_4 : alarm_4;
             rd_ptr_5 <= rd_ptr_4;
             blocked_5 <= blocked_4;
-            overhead_bad_5 <= overhead_4 & ~config_4 & ~overhead_ok_4;
+            overhead_bad_5 <= overhead_4 & ~config_4 & ~overhead_ok_4 & enabled_4;
             start_set_5 <= overhead_4 & ~config_4 & overhead_ok_4 & phase_valid_4 & enabled_4 & ~blocked_4 &
                            ~start_counted_4;
             start_address_5 <= wr_ptr_4 + phase_4[6:0] - 7'd1;
@@ -676,7 +677,7 @@ module deframer #(
             // Outputs
             assign wr_ptr[channel*7 +: 7] = row[14:8];
             assign received_cn[channel*8 +: 8] = {1'b0, row[7:1]};
-            assign overhead_alarm[channel] = row[0];
+            assign overhead_alarm[channel] = row[0] & row[24];
             assign next_start[channel*8 +: 8] = {first_valid, first_address};
         end
     endgenerate

@@ -364,7 +364,7 @@ module framer_monitor #(
             end
             if (frame_start && e1_fas_frame) begin
                 if (e1_frame[2:0] == 3'd6)
-                    e1_crc_error = (multiframe == ALIGNED) & crc_ready & ({check_bits[2:0], data_q[7]} != crc_previous[3:0]);
+                    e1_crc_error = (multiframe == ALIGNED) & crc_ready & ~misplaced & ({check_bits[2:0], data_q[7]} != crc_previous[3:0]);
                 else
                     e1_check_bits = {check_bits[1:0], data_q[7]};
             end
@@ -469,7 +469,7 @@ module framer_monitor #(
             end
             if (frame_start && t1_frame[1:0] == 2'd1) begin
                 if (t1_frame == 5'd21)
-                    t1_crc_error = (align == ALIGNED) & crc_ready & ({check_bits, f_bit} != crc_previous);
+                    t1_crc_error = (align == ALIGNED) & crc_ready & ~misplaced & ({check_bits, f_bit} != crc_previous);
                 else
                     t1_check_bits = {check_bits[3:0], f_bit};
             end

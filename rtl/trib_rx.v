@@ -32,18 +32,25 @@ module trib_rx #(
     end
 
     // Slot count
-    // channel belongs to the word now in the bus registers. It rests at NO_CHANNEL after reset and
-    // after a round that runs past slot NCH, so bytes are ignored until the next sync slot.
+    // channel belongs to the word now in the bus registers: 0 to NCH - 1 in the channel slots and
+    // NO_CHANNEL in slot 0. A sync slot starts the count at slot 0, and after slot NCH the count
+    // wraps to slot 0 whether or not that cycle is a sync slot. After reset the count rests at
+    // NO_CHANNEL, so bytes are ignored until the first sync slot.
     wire      sync_slot = bus_sync & ~bus_valid;
     reg [6:0] channel;
+    reg       counting;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
             channel <= NO_CHANNEL;
-        else if (sync_slot)
+            counting <= 1'b0;
+        end else if (sync_slot) begin
             channel <= 7'd0;
-        else if (channel != NO_CHANNEL)
+            counting <= 1'b1;
+        end else if (channel != NO_CHANNEL)
             channel <= channel + 7'd1;
+        else if (counting)
+            channel <= 7'd0;
     end
 
     // Push register

@@ -111,7 +111,7 @@ load_ff = 5000
 
 # Test modes: every data pin against the 40 ns test clock
 [[timing.port]]
-name = ["lrx_data*", "lrx_sof", "lrx_clk", "tin_data*", "tin_sync", "tin_valid", "tms", "tdi", "rst_n"]
+name = ["lrx_data*", "lrx_sof", "lrx_clk", "tin_data*", "tin_sync", "tin_valid", "tms", "tdi", "rst_n", "scan_en"]
 modes = ["shift", "capture"]
 input_ns = [1.0, 10.0]
 driver = "sg13g2_buf_4"
