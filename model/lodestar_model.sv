@@ -463,7 +463,9 @@ package lodestar_model;
 
   function automatic void monitor_e1_ts0(inout monitor_t m, input logic [7:0] value);
     bit fas;
+    bit lost;
     fas = (value[6:0] == E1_FAS[6:0]);
+    lost = 0;
 
     // Frame alignment
     case (m.align)
@@ -480,7 +482,6 @@ package lodestar_model;
           m.align = ALIGN_IN_FRAME;
           m.fas_frame = 1;
           m.bad_words = 0;
-          m.history = 0;
           m.multiframe = MULTIFRAME_HUNT;
         end else begin
           m.align = ALIGN_HUNT;
@@ -491,10 +492,7 @@ package lodestar_model;
           if (!fas) begin
             m.framing_events++;
             m.bad_words++;
-            if (m.bad_words == 3) begin
-              m.align = ALIGN_HUNT;
-              m.multiframe = MULTIFRAME_HUNT;
-            end
+            lost = (m.bad_words == 3);
           end else begin
             m.bad_words = 0;
           end
@@ -533,24 +531,31 @@ package lodestar_model;
         end
       end
     end
+
+    // CRC-4 blocks and their C bits, counted from the frame after the multiframe candidate
+    if (m.multiframe != MULTIFRAME_HUNT) begin
+      if (m.frame % 8 == 0) begin
+        m.check_done = m.check_running;
+        m.done_full = m.block_full;
+        m.check_running = 0;
+        m.block_full = 1;
+      end
+      if (m.frame % 2 == 0)
+        m.check_received[3 - (m.frame % 8) / 2] = value[7];
+      if (m.frame % 8 == 6 && m.multiframe == MULTIFRAME_FOUND && m.done_full
+          && m.check_received[3:0] != m.check_done[3:0])
+        m.crc_events++;
+    end
+
+    // The third bad FAS word loses alignment after its frame's CRC-4 compare
+    if (lost) begin
+      m.align = ALIGN_HUNT;
+      m.multiframe = MULTIFRAME_HUNT;
+    end
     if (m.multiframe == MULTIFRAME_HUNT) begin
       m.block_full = 0;
       m.done_full = 0;
-      return;
     end
-
-    // CRC-4 blocks and their C bits
-    if (m.frame % 8 == 0) begin
-      m.check_done = m.check_running;
-      m.done_full = m.block_full;
-      m.check_running = 0;
-      m.block_full = (m.multiframe == MULTIFRAME_FOUND);
-    end
-    if (m.frame % 2 == 0)
-      m.check_received[3 - (m.frame % 8) / 2] = value[7];
-    if (m.frame % 8 == 6 && m.multiframe == MULTIFRAME_FOUND && m.done_full
-        && m.check_received[3:0] != m.check_done[3:0])
-      m.crc_events++;
   endfunction
 
   function automatic void monitor_t1_f(inout monitor_t m, input bit f);
@@ -599,11 +604,12 @@ package lodestar_model;
     end
 
     // CRC-6 blocks and their C bits
+    // The superframe after the candidate is the first block
     if (m.frame == 1) begin
       m.check_done = m.check_running;
       m.done_full = m.block_full;
       m.check_running = 0;
-      m.block_full = (m.align == ALIGN_IN_FRAME);
+      m.block_full = 1;
     end
     if (m.frame % 4 == 2)
       m.check_received[5 - m.frame / 4] = f;
@@ -613,6 +619,10 @@ package lodestar_model;
 
   function automatic void monitor_vc12_v5(inout monitor_t m, input logic [7:0] value, input bit in_place,
                                           input bit first);
+    bit in_frame;
+
+    // The V5 that loses alignment is compared and the one that regains it is not
+    in_frame = (m.align == ALIGN_IN_FRAME);
     if (!first) begin
       if (in_place) begin
         m.in_place++;
@@ -630,7 +640,7 @@ package lodestar_model;
     m.done_full = m.block_full;
     m.parity_running = 0;
     m.block_full = 1;
-    if (m.align == ALIGN_IN_FRAME && m.done_full && value[7:6] != bip2(m.parity_done))
+    if (in_frame && m.done_full && value[7:6] != bip2(m.parity_done))
       m.crc_events++;
   endfunction
 
@@ -666,7 +676,8 @@ package lodestar_model;
       end
     end
 
-    // A misplaced mark voids the block in progress and the one just finished
+    // A misplaced mark voids the block in progress and the one just finished. In E1 and T1 it
+    // also voids the block that starts at it, and in VC-12 that block is compared.
     if (misplaced) begin
       m.block_full = 0;
       m.done_full = 0;
@@ -679,12 +690,16 @@ package lodestar_model;
         if (m.align == ALIGN_IN_FRAME && m.multiframe != MULTIFRAME_HUNT)
           m.check_running[3:0] = crc4_byte(m.check_running[3:0],
                                            (frame_start && m.frame % 2 == 0) ? {1'b0, value[6:0]} : value);
+        if (misplaced)
+          m.block_full = 0;
       end
       MODE_T1: begin
         if (frame_start)
           monitor_t1_f(m, value[0]);
         if (m.align != ALIGN_HUNT)
           m.check_running = frame_start ? crc6_bit(m.check_running, 1'b1) : crc6_byte(m.check_running, value);
+        if (misplaced)
+          m.block_full = 0;
       end
       MODE_VC12: begin
         if (frame_start)
