@@ -329,10 +329,10 @@ when that run passes, and the result is kept in its run record.
        channels) where the interface specification allows
        min(37, floor(P / 8)).
      - minor
-     - Listed as a known weakness of the frozen RTL. The testbench sends
-       at most 37 packets, so no bench run covers it.
-     - a Verilator run of the chip top with counts of 38, 49 and 50 (the
-       last alone rejected)
+     - The deframer and config_port compare the count with
+       K = min(37, floor(P / 8)), so a slot with 38 or more packets is
+       rejected.
+     - none: the testbench sends at most 37 packets, so no run covers it
    * - I-12
      - The tree builder leaves out the buffers of H-tree levels shorter than
        its buffer distance, so two tree roots drove 16 level-4 buffers

@@ -229,7 +229,8 @@ Port budgets and board loads
 Input delays are counted from the rising edge of the clock at its pin, as
 in the interface specification. An output delay of -a to b ns means the
 receiver needs the signal b ns before its capture edge and a ns after it.
-The budgets below are those of the functional SDC view.
+The budgets below are those of the functional SDC view, except scan_en's
+test budget, which the shift and capture views give.
 
 =======================================  ==========  ==================================
 Ports                                    Clock       Budget
@@ -241,7 +242,9 @@ tout_data[7:0], tout_sync, tout_valid    trib_clk    output delay -1.0 to 26.0 n
 tms, tdi                                 tck         input delay 1.0 to 10.0 ns
 tdo                                      tck         output delay -1.0 to 10.0 ns
 rst_n                                    core_clk    asynchronous, see below
-test_mode, scan_en                       none        held at 0
+test_mode                                none        held at 0
+scan_en                                  none        held at 0 in functional use
+scan_en (shift and capture)              core_clk    input delay 1.0 to 10.0 ns
 =======================================  ==========  ==================================
 
 rst_n asserts every domain's reset synchronizer directly, so it has no setup
@@ -271,7 +274,7 @@ Mode     How it is entered                                   Clocks in its SDC v
 func     test_mode 0, scan_en 0, after rst_n                 core_clk, lrx_clk, trib_clk, tck, ltx_clk
 mbist    from func, by an MBIST_CONTROL update in the TAP    as func
 shift    test_mode 1, scan_en 1                              core_clk at 40 ns on every tree
-capture  test_mode 1, scan_en 0                              core_clk at 40 ns on every tree
+capture  test_mode 1, scan_en 0 for the capture pulse        core_clk at 40 ns on every tree
 =======  ==================================================  =========================================
 
 A BIST run starts in the system with the line and tributary clocks running,
@@ -280,15 +283,19 @@ lodestar_func.sdc are identical). In shift and capture the clock muxes put
 core_clk on the lrx_clk, trib_clk and tck trees, the reset synchronizers
 pass rst_n straight through, and the tester parks lrx_clk, trib_clk and tck
 at 0. The test views time every other pin against core_clk with an input
-delay of 1.0 to 10.0 ns and an output delay of -1.0 to 10.0 ns, rst_n
-included.
+delay of 1.0 to 10.0 ns and an output delay of -1.0 to 10.0 ns, rst_n and
+scan_en included. The shift view holds scan_en at 1. The capture view leaves
+it free, so the fall of scan_en before the capture pulse meets setup, and
+both its edges meet hold, at the scan flops and at the clock gates' test
+enables. With scan_en free the capture view also covers every shift path.
 
 
 Resets and bring-up
 ===================
 
 rst_n is asynchronous and must be held low for at least four trib_clk cycles
-with every clock running. Each of the four clock domains (core, lrx_clk,
+with core_clk, lrx_clk and trib_clk running. tck may be stopped, because rst_n
+clears the TAP without it. Each of the four clock domains (core, lrx_clk,
 trib_clk and tck) has a reset synchronizer that asserts at once and releases
 two edges of its own clock after its source goes inactive. While a domain is
 in reset its outputs are 0 (tout_data, tout_sync, tout_valid, ltx_data,
@@ -371,9 +378,10 @@ reset every channel is off and sends Cn 0.
    16 requests unanswered. Writing all 48 channels takes at least three line
    frames.
 5. Read CHANNEL_ALARM[c] (0x0200 to 0x022F) for each channel. Bit 0 (the
-   ingress loss alarm) is set by the mode write and clears once the framer
-   monitor has aligned, which takes up to about two multiframes (about 6 ms
-   for T1, less for E1 and VC-12).
+   ingress loss alarm) is set when the new mode takes effect, within two
+   frames of the write, and clears once the framer monitor has aligned,
+   which takes up to about two multiframes (about 6 ms for T1, less for E1
+   and VC-12).
 
 A channel's egress output starts once its egress store has filled to 32
 bytes, about one line frame after the far end starts sending it. Bringing a

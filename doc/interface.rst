@@ -223,13 +223,15 @@ FAS word included.
 
 The multiframe has frames 0 to 15. The MFAS 001011 is bit 7 of the NFAS of
 frames 1, 3, 5, 7, 9 and 11, oldest first, and frames 13 and 15 carry E bits.
-While in frame, bit 7 of each NFAS word is shifted into a six-bit history
-that starts at zero. In the hunt, the first NFAS at which the history reads
-001011 is taken as frame 11. The multiframe is found when the history reads
-001011 again at frame 11 of the next multiframe, and otherwise the hunt
-starts again. Once found, a multiframe whose history at frame 11 is not
-001011 is bad, and the second consecutive bad one loses the multiframe. A
-loss of frame alignment also loses the multiframe.
+While in frame, bit 7 of each NFAS word is shifted into a six-bit history.
+The history is zero after a restart and is cleared at no other time, so it is
+kept through a loss and a gain of frame alignment. In the hunt, the first
+NFAS at which the history reads 001011 is taken as frame 11, and the
+multiframe hunt ends with this candidate frame 11. The multiframe is found
+when the history reads 001011 again at frame 11 of the next multiframe, and
+otherwise the hunt starts again. Once found, a multiframe whose history at
+frame 11 is not 001011 is bad, and the second consecutive bad one loses the
+multiframe. A loss of frame alignment also loses the multiframe.
 
 A sub-multiframe is frames 0 to 7 or 8 to 15 (256 bytes). Its CRC-4 covers all
 2,048 bits, with bit 7 of TS0 in its frames 0, 2, 4 and 6 taken as zero. C1
@@ -237,7 +239,9 @@ to C4 are bit 7 of TS0 in frames 0, 2, 4 and 6 of the next sub-multiframe,
 and they are compared at the TS0 of frame 6 (or 14). A mismatch raises one
 CRC event when the multiframe is found at that moment and the block compared
 was taken in full, from its first byte, after the multiframe hunt had ended,
-with no misplaced mark since its first byte.
+with no misplaced mark since its first byte, that byte included. When the
+third bad FAS word falls on frame 6 or 14, that frame's compare is made
+before the loss of alignment.
 
 The loss alarm is high unless the channel is both in frame and in
 multiframe.
@@ -251,20 +255,24 @@ FPS 001011 is the F bit of frames 4, 8, 12, 16, 20 and 24, C1 to C6 are the F
 bits of frames 2, 6, 10, 14, 18 and 22, and the F bits of the odd frames (the
 data link) are not checked (ITU-T G.704, section 2.1).
 
-A 20-frame history of F bits starts at zero. In the hunt, a frame whose F bit
-and the F bits of the frames 4, 8, 12, 16 and 20 before it read 001011
-(oldest first) is taken as frame 24. Alignment is found when all six FPS bits
-of the next superframe are right, and otherwise the hunt starts again. In
-frame, a superframe with one or more wrong FPS bits is one bad FPS word,
-judged at frame 24, and the third consecutive bad word loses alignment.
-Every bad FPS word while in frame raises a framing event, the third included.
+Every frame's F bit is shifted into a 20-frame history, which is zero after
+a restart and is cleared at no other time, a loss of alignment included. In
+the hunt, a frame whose F bit and the F bits of the frames 4, 8, 12, 16 and
+20 before it read 001011 (oldest first) is taken as frame 24, and the hunt
+ends with the candidate frame 24. Alignment is found when all six FPS bits
+of the next superframe are right. Otherwise the hunt resumes at the frame
+after that superframe's frame 24, which is not itself taken as a candidate.
+In frame, a superframe with one or more wrong FPS bits is one bad FPS word,
+judged at frame 24, and the third consecutive bad word loses alignment. The
+hunt then resumes at the next frame. Every bad FPS word while in frame
+raises a framing event, the third included.
 
 CRC-6 covers a superframe as 24 frames of 193 bits, each a 1 in place of the
 F bit followed by the 24 timeslot bytes. It is compared with C1 to C6 of the
 next superframe at the F byte of frame 22. A mismatch raises one CRC event
 when the channel is in frame at that moment and the superframe compared was
 taken in full after the hunt had ended, with no misplaced mark since its
-first byte.
+first byte, that byte included.
 
 The loss alarm is high unless the channel is in frame.
 
@@ -279,10 +287,14 @@ At each frame start after the first mark, the mark is in place when it is on
 the byte after position 139, and out of place when that byte has no mark or a
 mark comes elsewhere. The channel is in frame after two consecutive marks in
 place, and the third consecutive mark out of place loses alignment. At each
-V5 while in frame, V5 bits 7 and 6 are compared with the parity of the
-previous multiframe, except at the first V5 after the first mark and after a
-misplaced mark. A mismatch in either bit raises one CRC event. VC-12 raises no
-framing events.
+frame start at which the channel was in frame before that byte, V5 bits 7
+and 6 are compared with the parity of the block since the previous frame
+start. The V5 that loses alignment (the third out of place) is therefore
+compared, and the V5 that regains it (the second in place) is not. No
+compare is made at the first mark or at a misplaced mark, and the block that
+starts at a misplaced mark is compared at the next frame start when the
+channel is still in frame. A mismatch in either bit raises one CRC event.
+VC-12 raises no framing events.
 
 The loss alarm is high unless the channel is in frame.
 
@@ -291,8 +303,10 @@ Common rules
 
 A channel in mode 0 is not checked, raises no events and has its loss alarm
 low, and its framer_state word is written as zero. A restart of a channel (a
-mode change) sets its loss alarm at once, and its next byte is processed from
-a fresh state, waiting for a mark with every alignment hunting. The same
+mode change) takes place when the new mode takes effect at the channel's
+container boundary, not at the register write (see Requests that meet). It
+sets the loss alarm at once, and the channel's next byte is processed from a
+fresh state, waiting for a mark with every alignment hunting. The same
 happens to a channel whose mode has changed since its state word was
 written. The loss alarm changes only at a restart or when one of the
 channel's bytes is written back. It is high from reset, and gated low while
@@ -396,7 +410,11 @@ channel's previous Cn for this container, takes no frame start from it, adds
 one to ERROR_COUNT[c][2] and sets CHANNEL_ALARM bit 3 until the next good or
 corrected overhead of the channel. Frame starts are then predicted by
 counting flen bytes from the last valid start, and the next valid phase
-resynchronizes them. A channel in mode 0 is ignored by the deframer.
+resynchronizes them. A channel in mode 0 writes nothing to its store and
+raises no overhead event or alarm, but the deframer still takes Cn from every
+good or corrected overhead in its slot. The previous Cn is therefore the last
+good or corrected count received in the slot, also while the channel was off,
+and 0 if none has come since rst_n.
 
 Data bytes
 ----------
@@ -424,9 +442,12 @@ Phase
 -----
 
 The phase is the position, counted from 1 among the container's data bytes,
-of the first data byte that starts a client frame (a byte that carried
-tin_sync at ingress), or 0 when none of them does. It counts data bytes, not
-payload bytes.
+of the first data byte that starts a client frame, or 0 when none of them
+does. It counts data bytes, not payload bytes. A frame start is the last byte
+that carried tin_sync and every flen bytes after it, so a client frame whose
+mark was lost still has its start named. The count of bytes since the last
+mark stops at 255, and from then on the starts are counted as if that mark
+lay 255 bytes before the newest byte in the store.
 
 For example an E1 channel sends Cn 32, and its third data byte is a timeslot
 0. The phase is 3, and that byte is payload byte 37, the high byte of word 20.
@@ -461,7 +482,7 @@ Byte  Contents
 Opcode   Meaning               Response
 =======  ====================  ==============================================
 0x00     idle                  none, never executed
-0x01     write                 0x81, same address, the data written
+0x01     write                 0x81, same address, the data of the request
 0x02     read                  0x82, same address, the data read
 other    unknown               0xFF, same address, data 0
 =======  ====================  ==============================================
@@ -480,12 +501,6 @@ The receiver handles a configuration slot as follows.
 4. A read or write of an address that the register map does not list, a
    write to a register that is not writable, and an unknown opcode are
    answered with 0xFF, the address and data 0, and change nothing.
-
-Note that the RTL as built does not apply the limit of 37 in K. The deframer
-and config_port compare count with floor(P / 8), which is 49 at NCH = 48, so
-the chip executes a configuration slot with a count of 38 to 49 and rejects
-only a count above 49. A host that sends at most 37 packets per frame sees no
-difference.
 
 Responses leave in request order in slot NCH of the following line transmit
 frames. The count of a transmit frame is the number of responses queued when
@@ -620,15 +635,25 @@ Overflow and underrun
 A store overflows when a byte would take a channel's fill above 64. The
 store's alarm bit is set, ERROR_COUNT[c][3] goes up by one, and that byte and
 every later byte of the channel are dropped until the reader has emptied the
-store at its next container boundary for the channel. Writing then resumes,
-and reading waits for the store to refill. In ingress the channel sends Cn 0
-and phase 0 until a sweep samples a fill of at least 20 bytes, and the filter
-then brings the fill up to its set point of 40. The refill level lies below
-the smallest count that any client brings in one frame (25 for T1), because
-with the set point itself a VC-12 channel could sample 35 and then 70 and
-overflow again at every attempt. In egress the pacer, which looks at the fill
-in every slot round, waits for a fill of 32. In egress the channel's tout slots stay at valid
-0 until then. The frame phase starts again from the next mark.
+store by setting its read pointer to the write pointer. Writing then
+resumes, and reading waits for the store to refill.
+
+In ingress the justification sweep empties the store at the channel's next
+container boundary, and writing resumes with the channel's next byte on the
+bus. The channel sends Cn 0 and phase 0 until a sweep samples a fill of at
+least 20 bytes, and the filter then brings the fill up to its set point of
+40. The refill level lies below the smallest count that any client brings in
+one frame (25 for T1), because with the set point itself a VC-12 channel
+could sample 35 and then 70 and overflow again at every attempt. The frame
+phase starts again from the next mark.
+
+In egress the pacer empties the store at its next visit to the channel, at
+most one slot round after the overflow. The deframer writes again from the
+first data byte of the first container of the channel whose word 0 it
+finishes after that, which is the next container or, after an overflow near
+the end of a container, the one after. The pacer, which looks at the fill in
+every slot round, waits for a fill of 32, and the channel's tout slots stay
+at valid 0 until then.
 
 An egress underrun is a byte that the pacer owes while the channel's egress
 fill is 0. It sets CHANNEL_ALARM bit 2, adds one to ERROR_COUNT[c][3] and
@@ -669,14 +694,23 @@ Requests that meet
      - The new mode takes effect at the channel's next container boundary. A
        write that lands during the channel's own sweep slot (cycles 2c to
        2c + 7 of the sweep) takes effect at the following one. At the ports
-       the switch comes in one of the two transmit frames that start after
-       the request arrives, every container before it follows the old mode
-       and every one after it the new mode. The switching container carries
-       Cn 0, and the bytes of the old client still in the ingress store are
-       discarded, since they would be framed wrongly for the new one. The
-       channel then refills like a newly enabled one. Egress
-       applies the change at the next container of that channel that it
-       receives.
+       the switch comes in the channel's next container or, for a write
+       during its own sweep slot, the one after. The sweep can reach the last
+       channels after their frame's ltx_sof has left, so the switching
+       container can be in the frame that began just before the request
+       arrived. Every container before it follows the old mode and every one
+       after it the new mode. The
+       switching container carries Cn 0, and the bytes of the old client
+       still in the ingress store are discarded, since they would be framed
+       wrongly for the new one. The channel then refills like a newly
+       enabled one. Egress applies the new mode from the first container of
+       the channel whose word 0 arrives after the switch. Containers received
+       between the write and the switch follow the old mode, so a channel
+       that was off drops their data. The old client's bytes still in the
+       egress store are not discarded and leave ahead of the new client's,
+       once the fill has reached 32, and a change to mode 0 empties the
+       store. A write of the mode the channel already has changes nothing:
+       there is no switching container, no discard and no restart.
    * - Two requests to one register in one frame
      - Executed and answered in packet order. A write and then a read return
        the written value, and two reads of an RC register give the count and
@@ -705,9 +739,10 @@ Reset behaviour at the ports
 
 Each domain's reset releases two edges of its own clock after its source
 (rst_n, a soft reset pulse or the MBIST hold) goes inactive. rst_n must be
-held low for at least four trib_clk cycles with every clock running. The first
-cycle after a reset ends is the first rising edge at which that domain's
-synchronized reset is inactive. The outputs of a domain in reset are 0
+held low for at least four trib_clk cycles with core_clk, lrx_clk and
+trib_clk running. tck may be stopped, because rst_n clears the TAP without
+it. The first cycle after a reset ends is the first rising edge at which that
+domain's synchronized reset is inactive. The outputs of a domain in reset are 0
 (tout_data, tout_sync, tout_valid, ltx_data, ltx_sof, tdo), and ltx_clk keeps
 running.
 

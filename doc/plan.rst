@@ -85,7 +85,7 @@ Each container therefore has 198 words, two of overhead and 196 of payload, so
 P = 2 x 196 = 392 payload bytes, and the frame ends with 18 idle words. Slots 0
 to 47 carry channels 0 to 47 and slot 48 is the configuration channel. Its
 payload has room for floor(392 / 8) = 49 packets of 8 bytes, of which 37 are
-used (see the packet limit below and Known weaknesses).
+used (see the packet limit below).
 
 At the planned NCH = 63 the same sums give 9,720 = 64 x 151 + 56: 151 words,
 P = 298 bytes, 56 idle words and floor(298 / 8) = 37 packets.
@@ -160,11 +160,11 @@ an 8-bit fraction residue. Each frame the engine computes:
 .. code-block:: text
 
    err    = fill - 40
-   I      = saturate(I + 256 * err)                 8.8 fixed point
-   target = 256 * nominal + 64 * err + I / 16       8.8 fixed point
-   sum    = target + R
-   Cn     = floor(sum / 256),  R = sum mod 256
-   if Cn < 0 or Cn > min(fill, 64):  clamp Cn, R = 0
+   J      = saturate(I + 256 * err)                 8.8 fixed point
+   sum    = 256 * nominal + 64 * err + floor(J / 16) + R
+   Cn     = floor(sum / 256)
+   if 0 <= Cn <= min(fill, 64):  I = J, R = sum mod 256
+   else:                         Cn = 0 or min(fill, 64), I unchanged, R = 0
 
 The nominal Cn is 32 for E1, 25 for T1 and 35 for VC-12, and an off channel
 always sends Cn 0. The proportional gain is a quarter of a byte per frame for
@@ -174,12 +174,13 @@ quarter radian per frame and a damping of 0.5, so the fill settles around the
 set point of 40 in about ten frames (plan estimate). The set point sits above
 the largest nominal count (35 for VC-12) because Cn can never exceed the fill
 at the sample. With a set point of 32 a VC-12 channel would live on that clamp
-and its filter would do nothing. Carrying the fraction R
-from frame to frame gives first-order noise shaping, so a rate between two
-integers comes out as an even mix of the two counts. The testbench does not
-predict Cn. It checks every container against the rules and the byte stream
-end to end, so the RTL may refine these gains as long as this section is
-updated with them.
+and its filter would do nothing. A clamped frame leaves I where it was, so
+the integrator does not wind up while a store fills after a start or a
+flush. A flush, a mode change and mode 0 clear both I and R. Carrying the
+fraction R from frame to frame gives first-order noise shaping, so a rate
+between two integers comes out as an even mix of the two counts. The
+testbench does not predict Cn. It checks every container against the rules
+and the byte stream end to end.
 
 The frame phase is the 1-based index, among the container's data bytes, of
 the first byte that starts a client frame, or 0 if none of them does. The
@@ -202,26 +203,34 @@ when the slot carries no byte. It pushes whenever the FIFO has room, so it
 runs at the tributary slot rate and, with only 16 entries, can never get a
 whole round ahead of trib_tx.
 
-At each visit a channel that is running adds its rate to a phase accumulator
-and sends a byte when the accumulator passes the modulus. One round is
-SLOTS / 2430 of a line frame, so with the rate Rate in bytes per frame (8.8
-fixed point) the step is exact in integers:
+At each visit a channel that is running adds a step to a 16-bit phase
+accumulator and sends a byte when the accumulator overflows, so a step of
+65536 is one byte per round. One round is SLOTS / 2430 of a line frame, so a
+count of Cn bytes per frame is Cn x 65536 x SLOTS / 2430 per round. The scale
+is rounded to an integer, 1,322 per unit of Cn at NCH = 48 (1,726 at
+NCH = 63). With received_cn the deframer's count for the channel:
 
 .. code-block:: text
 
-   Dev  = Dev + ((256 * received_cn - 256 * nominal) - Dev) / 512
-   Rate = 256 * nominal + Dev + 16 * (fill - 32),  clamped to 0 .. 2430 * 256 / SLOTS
-   Acc  = Acc + Rate * SLOTS
-   if Acc >= 2430 * 256:  send a byte, Acc = Acc - 2430 * 256
+   target = scale * min(received_cn, 64)
+   S      = S + target - floor(S / 32)            S = 32 E, E the rate estimate
+   step   = floor(S / 32) + 128 * (fill - 32),    clamped to 0 .. 65536
+   Acc    = Acc + step
+   if Acc >= 65536:  send a byte, Acc = Acc - 65536
 
-Dev is a slow average of the received counts, held as a deviation from the
-nominal count so that the all-zero state written by the initialization pass
-starts the channel at its nominal rate. Its time constant of 512 visits is
-about 13 frames. The fill term trims the rate by a sixteenth of a byte per
-frame for each byte of fill error. The clamp keeps a channel to one byte per
-round, which at NCH = 48 is 49.6 bytes per frame (37.97 at NCH = 63) against the 35 that VC-12
-needs. These gains are plan values that the RTL may refine, with this section
-updated to match.
+The step uses the estimate from the channel's previous visit. While a channel
+is not running, S is set to 32 x target at every visit, so the channel starts
+at the received rate. The estimate moves 1/32 of the way to the received
+count at each visit, a time constant of 32 rounds (81 us, 0.65 frame at
+NCH = 48). The fill term adds 128 units a round for each byte of fill error,
+about a tenth of a byte per frame at NCH = 48, so a fill offset decays over
+512 rounds (1.3 ms). A far end that sends Cn 0 for a few frames thus brings
+the estimate to almost zero within about two frames, and the step then comes
+from the fill term alone, for example 1,024 (0.78 bytes per frame) at a fill
+of 40 and 0 at a fill of 32 or below. The pacer slows down with the line
+instead of draining the store. The clamp keeps a channel to one byte per
+round, which at NCH = 48 is 49.6 bytes per frame (37.97 at NCH = 63) against
+the 35 that VC-12 needs.
 
 A channel is running once its egress fill has reached the set point of 32
 after a restart. A restart is a mode change, a tributary reset, an egress
@@ -234,7 +243,10 @@ non-zero received phase into the store address of that frame start. When the
 pacer sends the byte at that address it asserts tout_sync and starts counting
 bytes, and every flen bytes after it gets tout_sync too. A later valid phase
 replaces the count, so the marks resynchronize within one container if the
-count ever disagrees.
+count ever disagrees. After a mode change the pacer marks nothing until it
+sends a byte that a received phase names as a frame start (a phase received
+before the change included), and it then counts flen bytes of the new mode
+from that byte.
 
 
 Units and pipeline
@@ -466,7 +478,7 @@ Mode     Case                                Clocks
 =======  ==================================  ==============================================
 func     test_mode 0, scan_en 0, BIST off    all five clocks above
 shift    test_mode 1, scan_en 1              core_clk at 40 ns (25 MHz) on every tree
-capture  test_mode 1, scan_en 0              as shift
+capture  test_mode 1, scan_en free           as shift
 mbist    test_mode 0, BIST running           core_clk at 8.573 ns and tck
 =======  ==================================  ==============================================
 
@@ -586,12 +598,16 @@ Either store can overflow if the client runs faster than its container or
 the far end sends more than the pacer takes. The rule is the same in both
 directions. The first byte that would take the fill above 64 is an overflow.
 It raises the channel's alarm, adds one to ERROR_COUNT[c][3], and it and
-every later byte of that channel are dropped until the store has been
-emptied. The reader empties it at its next container boundary for the channel
-by setting rd_ptr to wr_ptr, and bsm and the mark flag are cleared. Writing
-then resumes, and reading starts again only when the fill reaches the set
-point of 32. Until then ingress sends Cn 0 and the pacer sends no byte. The
-frame phase is worked out again from the new pointers and the next mark.
+every later byte of that channel are dropped until the reader has emptied the
+store by setting rd_ptr to wr_ptr. In ingress the justification sweep does
+this at the channel's next container boundary and clears the mark flag, and
+the store writer takes the channel's next byte. Reading starts again once a
+sample finds a fill of 20, and until then the channel sends Cn 0. The frame
+phase is worked out again from the new pointers and the next mark. In egress
+the pacer empties the store at its next visit to the channel, and the
+deframer writes again from the first data byte of the channel's next
+container whose word 0 it finishes after that. The pacer sends no byte until
+the fill reaches 32.
 
 An egress underrun is a byte that the pacer owes when the fill is 0. It
 raises the same alarm bit, adds one to the same counter and stops the channel
@@ -824,13 +840,6 @@ effect on a user of the chip.
      - That start is not marked on the tributary bus, and the channel
        realigns at the next valid phase. Only a corrupt or misaligned line
        brings three starts in one window.
-   * - The configuration slot takes up to floor(P / 8) packets, 49 at the
-       built 48 channels, where the interface specification allows
-       min(37, floor(P / 8)). The deframer and config_port compare the count
-       with floor(P / 8) alone.
-     - A frame with 38 to 49 packets is executed and answered instead of
-       rejected and counted in PACKET_ERRORS. No testbench run sends more
-       than 37 packets.
    * - The TAP has no boundary-scan register.
      - Board interconnect cannot be tested through JTAG.
    * - The twelve testbench runs take 90 to 127 s together.

@@ -131,7 +131,6 @@ the TAP passed with both SDF files (`runs/gate_sdf.rst`,
 |---|---|---|
 | DROPPED_BYTES leaves out bytes that trib_rx drops at a full input FIFO | the counter counts the bytes popped while the state memories initialize, and trib_rx holds back its push while the FIFO is full, so a byte that arrives then is lost without a count | a tributary bus that runs faster than the core drains it loses bytes that no register counts; the store alarms still show the channel's trouble |
 | The deframer loses one of three unpredicted client frame starts within one store window, the middle one | it holds two pending starts per window, and the last start replaces the second entry (seen in a testbench trial, `runs/mutant_survivors.rst`) | that frame start is not marked on the tributary bus, and the channel realigns at the next valid phase; it takes a corrupt or misaligned line to bring three starts in one window |
-| The configuration slot accepts up to floor(P / 8) packets, not min(37, floor(P / 8)) | the deframer and config_port compare the count with floor(P / 8) alone; at 63 channels both are 37, at the built 48 channels the RTL takes up to 49 (seen in a Verilator run of the chip top, where counts of 38 and 49 were executed and only 50 was rejected) | a host that sends 38 to 49 packets in one frame has them executed and answered, where the interface specification says the frame is rejected and PACKET_ERRORS counts it; the testbench never sends more than 37, so no bench run covers it |
 | The TAP has no boundary-scan register | the plan gives the TAP IDCODE and the BIST and scan controls only | board interconnect cannot be tested through JTAG (no EXTEST or SAMPLE) |
 | The flow at the head of main misses setup (release 1.2 candidate, -0.306 ns at slow) and two other sign-off items | the placement's slew limit of 1.2 ns let small gates drive long wires, which the route made longer; the tree stage does not repair the gate copies' scan enable nets; tdo's clock inverter hangs one level too deep (`runs/release_1_2.rst`) | a rebuild from the head of main is not signable; release 1.1 at commit f74033b is |
 | Setup margin is 27 ps at slow | the worst path, justification sample_channel[0] to filter_fill[6], fans out through three buffer levels and crosses the core twice, since the unit's cells are spread over most of its width | none at the rated corner; a later change to placement or routing can take the margin away, and keeping the unit's cells together has not been tried |
