@@ -1,6 +1,8 @@
 // Line deframer: takes one word a cycle from the line receive FIFO, keeps frame alignment with a
 // flywheel on sof, checks and corrects each container overhead, and writes the data bytes that the
 // per-channel accumulator picks out into the egress store. Slot NCH goes to config_port instead.
+// The frame starts of the written bytes, named by a received phase or counted on from the last
+// start, are queued per channel for the pacer.
 // A word passes six stages. Its channel row is read in the second and written back whole in the
 // last, which needs no bypass because the same slot comes round again only NCH+1 words later.
 
@@ -41,6 +43,8 @@ module deframer #(
     input  wire             flush_valid,
     input  wire [5:0]       flush_channel,
     input  wire [2*NCH-1:0] mode,
+    input  wire             restart_valid,
+    input  wire [5:0]       restart_channel,
 
     output reg              cfg_start,
     output reg  [7:0]       cfg_count,
@@ -77,8 +81,9 @@ module deframer #(
     localparam [1:0] KIND_WORD1 = 2'd1;
     localparam [1:0] KIND_PAYLOAD = 2'd2;
 
-    // Row width: word 0 (16), enabled (1), acc (9), wr_ptr (7), Cn (7), overhead alarm (1)
-    localparam ROW_BITS = 41;
+    // Row width: named start valid (1) and address (7), count valid (1), bytes to the next counted
+    // start (8), word 0 (16), enabled (1), acc (9), wr_ptr (7), Cn (7), overhead alarm (1)
+    localparam ROW_BITS = 58;
 
     wire advance;
 
@@ -201,28 +206,25 @@ module deframer #(
 
     // Channel rows, and the flags that other units also change
     wire [ROW_BITS*NCH-1:0] rows;
-    wire [8*NCH-1:0]        newest_start;
     reg  [NCH-1:0]          flush_pending;
     reg  [NCH-1:0]          resume_wait;
+    reg  [NCH-1:0]          count_lost;
 
     // Stage 3: the channel row, read through an AND-OR tree on the one-hot select to keep the
     // select fanout at one row per bit
     reg [ROW_BITS-1:0] row_2;
     reg [6:0]          rd_ptr_2;
     reg [1:0]          mode_2;
-    reg [7:0]          newest_start_2;
     reg [15:0]         config_word0;
 
     always @(*) begin
         row_2 = {ROW_BITS{1'b0}};
         rd_ptr_2 = 7'd0;
         mode_2 = 2'd0;
-        newest_start_2 = 8'd0;
         for (channel_index = 0; channel_index < NCH; channel_index = channel_index + 1) begin
             row_2 = row_2 | (rows[channel_index*ROW_BITS +: ROW_BITS] & {ROW_BITS{select_2[channel_index]}});
             rd_ptr_2 = rd_ptr_2 | (rd_ptr[channel_index*7 +: 7] & {7{select_2[channel_index]}});
             mode_2 = mode_2 | (mode[channel_index*2 +: 2] & {2{select_2[channel_index]}});
-            newest_start_2 = newest_start_2 | (newest_start[channel_index*8 +: 8] & {8{select_2[channel_index]}});
         end
     end
 
@@ -240,8 +242,11 @@ module deframer #(
     reg [6:0]  rd_ptr_3;
     reg [1:0]  mode_3;
     reg        mode_on_3;
-    reg        newest_valid_3;
-    reg [6:0]  newest_address_3;
+    reg        named_valid_3;
+    reg [6:0]  named_address_3;
+    reg        count_valid_3;
+    reg [7:0]  count_3;
+    reg        lost_3;
     reg        blocked_3;
 
     always @(posedge clk or negedge rst_n)
@@ -260,8 +265,11 @@ module deframer #(
             rd_ptr_3 <= 7'd0;
             mode_3 <= 2'd0;
             mode_on_3 <= 1'b0;
-            newest_valid_3 <= 1'b0;
-            newest_address_3 <= 7'd0;
+            named_valid_3 <= 1'b0;
+            named_address_3 <= 7'd0;
+            count_valid_3 <= 1'b0;
+            count_3 <= 8'd0;
+            lost_3 <= 1'b0;
             blocked_3 <= 1'b0;
         end else if (advance) begin
             word_valid_3 <= word_valid_2;
@@ -269,6 +277,10 @@ module deframer #(
             kind_3 <= kind_2;
             config_3 <= config_2;
             data_3 <= data_2;
+            named_valid_3 <= row_2[57];
+            named_address_3 <= row_2[56:50];
+            count_valid_3 <= row_2[49];
+            count_3 <= row_2[48:41];
             word0_3 <= config_2 ? config_word0 : row_2[40:25];
             enabled_3 <= row_2[24];
             acc_3 <= row_2[23:15];
@@ -278,8 +290,7 @@ module deframer #(
             rd_ptr_3 <= rd_ptr_2;
             mode_3 <= mode_2;
             mode_on_3 <= |mode_2;
-            newest_valid_3 <= newest_start_2[7];
-            newest_address_3 <= newest_start_2[6:0];
+            lost_3 <= |(select_2 & count_lost);
             blocked_3 <= |(select_2 & (flush_pending | resume_wait));
         end
 
@@ -302,6 +313,21 @@ module deframer #(
     wire [8:0] high_reduced = high_sum[8:0] - PAYLOAD_LIMIT[8:0];
     wire [8:0] high_rest = high_is_data ? high_reduced : high_sum[8:0];
 
+    // Client frame length less one, and the start checks for a byte written by this word
+    reg [7:0] frame_last_3;
+
+    always @(*)
+        case (mode_3)
+            2'd1:    frame_last_3 = 8'd31;
+            2'd2:    frame_last_3 = 8'd24;
+            2'd3:    frame_last_3 = 8'd139;
+            default: frame_last_3 = 8'd0;
+        endcase
+
+    wire named_valid_kept_3 = named_valid_3 & ~lost_3;
+    wire count_valid_kept_3 = count_valid_3 & ~lost_3;
+    wire named_here_3 = named_valid_kept_3 & (named_address_3 == wr_ptr_3);
+
     reg        word_valid_4;
     reg [6:0]  slot_4;
     reg [1:0]  kind_4;
@@ -317,10 +343,16 @@ module deframer #(
     reg [6:0]  cn_4;
     reg        alarm_4;
     reg [6:0]  rd_ptr_4;
-    reg [1:0]  mode_4;
     reg        mode_on_4;
-    reg        newest_valid_4;
-    reg [6:0]  newest_gap_4;
+    reg        named_valid_4;
+    reg [6:0]  named_address_4;
+    reg        count_valid_4;
+    reg [7:0]  count_4;
+    reg [7:0]  count_less_4;
+    reg [7:0]  frame_last_4;
+    reg        start_here_4;
+    reg        named_here_4;
+    reg        lost_4;
     reg        blocked_4;
 
     always @(posedge clk or negedge rst_n)
@@ -340,10 +372,16 @@ module deframer #(
             cn_4 <= 7'd0;
             alarm_4 <= 1'b0;
             rd_ptr_4 <= 7'd0;
-            mode_4 <= 2'd0;
             mode_on_4 <= 1'b0;
-            newest_valid_4 <= 1'b0;
-            newest_gap_4 <= 7'd0;
+            named_valid_4 <= 1'b0;
+            named_address_4 <= 7'd0;
+            count_valid_4 <= 1'b0;
+            count_4 <= 8'd0;
+            count_less_4 <= 8'd0;
+            frame_last_4 <= 8'd0;
+            start_here_4 <= 1'b0;
+            named_here_4 <= 1'b0;
+            lost_4 <= 1'b0;
             blocked_4 <= 1'b0;
         end else if (advance) begin
             word_valid_4 <= word_valid_3;
@@ -361,10 +399,16 @@ module deframer #(
             cn_4 <= cn_3;
             alarm_4 <= alarm_3;
             rd_ptr_4 <= rd_ptr_3;
-            mode_4 <= mode_3;
             mode_on_4 <= mode_on_3;
-            newest_valid_4 <= newest_valid_3;
-            newest_gap_4 <= wr_ptr_3 - newest_address_3 - 7'd1;
+            named_valid_4 <= named_valid_kept_3;
+            named_address_4 <= named_address_3;
+            count_valid_4 <= count_valid_kept_3;
+            count_4 <= count_3;
+            count_less_4 <= count_3 - 8'd1;
+            frame_last_4 <= frame_last_3;
+            start_here_4 <= named_here_3 | (count_valid_kept_3 & (count_3 == 8'd0));
+            named_here_4 <= named_here_3;
+            lost_4 <= lost_3;
             blocked_4 <= blocked_3;
         end
 
@@ -382,21 +426,7 @@ module deframer #(
     wire       overhead_ok_4 = crc_usable_4 & (received_cn_4 <= CN_LIMIT);
     wire       phase_valid_4 = (phase_4 != 8'd0) & (phase_4 <= received_cn_4);
 
-    // Count check against the newest start. The pacer may take that entry before the push,
-    // which changes nothing, since it then counts from it.
-    wire [6:0] newest_distance_4 = newest_gap_4 + phase_4[6:0];
-    reg        on_count_4;
-
-    always @(*)
-        case (mode_4)
-            2'd1:    on_count_4 = (newest_distance_4[4:0] == 5'd0);
-            2'd2:    on_count_4 = (newest_distance_4 == 7'd0) | (newest_distance_4 == 7'd25) |
-                                  (newest_distance_4 == 7'd50) | (newest_distance_4 == 7'd75) |
-                                  (newest_distance_4 == 7'd100) | (newest_distance_4 == 7'd125);
-            default: on_count_4 = (newest_distance_4 == 7'd0);
-        endcase
-
-    wire       start_counted_4 = newest_valid_4 & on_count_4;
+    wire       phase_taken_4 = overhead_4 & ~config_4 & overhead_ok_4 & phase_valid_4 & enabled_4 & ~blocked_4;
 
     reg        word_valid_5;
     reg [6:0]  slot_5;
@@ -415,8 +445,15 @@ module deframer #(
     reg [6:0]  rd_ptr_5;
     reg        blocked_5;
     reg        overhead_bad_5;
-    reg        start_set_5;
-    reg [6:0]  start_address_5;
+    reg        named_valid_5;
+    reg [6:0]  named_address_5;
+    reg        count_valid_5;
+    reg [7:0]  count_5;
+    reg [7:0]  count_less_5;
+    reg [7:0]  frame_last_5;
+    reg        start_here_5;
+    reg        named_here_5;
+    reg        lost_5;
     reg        config_overhead_5;
     reg [7:0]  config_count_5;
     reg        config_ok_5;
@@ -440,8 +477,15 @@ module deframer #(
             rd_ptr_5 <= 7'd0;
             blocked_5 <= 1'b0;
             overhead_bad_5 <= 1'b0;
-            start_set_5 <= 1'b0;
-            start_address_5 <= 7'd0;
+            named_valid_5 <= 1'b0;
+            named_address_5 <= 7'd0;
+            count_valid_5 <= 1'b0;
+            count_5 <= 8'd0;
+            count_less_5 <= 8'd0;
+            frame_last_5 <= 8'd0;
+            start_here_5 <= 1'b0;
+            named_here_5 <= 1'b0;
+            lost_5 <= 1'b0;
             config_overhead_5 <= 1'b0;
             config_count_5 <= 8'd0;
             config_ok_5 <= 1'b0;
@@ -466,9 +510,18 @@ module deframer #(
             rd_ptr_5 <= rd_ptr_4;
             blocked_5 <= blocked_4;
             overhead_bad_5 <= overhead_4 & ~config_4 & ~overhead_ok_4 & enabled_4;
-            start_set_5 <= overhead_4 & ~config_4 & overhead_ok_4 & phase_valid_4 & enabled_4 & ~blocked_4 &
-                           ~start_counted_4;
-            start_address_5 <= wr_ptr_4 + phase_4[6:0] - 7'd1;
+
+            // A phase names a start among the data bytes that follow, and the count runs on
+            // until that byte is written.
+            named_valid_5 <= phase_taken_4 | named_valid_4;
+            named_address_5 <= phase_taken_4 ? wr_ptr_4 + phase_4[6:0] - 7'd1 : named_address_4;
+            count_valid_5 <= count_valid_4;
+            count_5 <= count_4;
+            count_less_5 <= count_less_4;
+            frame_last_5 <= frame_last_4;
+            start_here_5 <= start_here_4;
+            named_here_5 <= named_here_4;
+            lost_5 <= lost_4;
             config_overhead_5 <= overhead_4 & config_4;
             config_count_5 <= received_cn_4;
             config_ok_5 <= crc_usable_4 & (received_cn_4 <= PACKET_LIMIT);
@@ -481,6 +534,13 @@ module deframer #(
     wire       write_5 = write_wanted_5 & ~store_full_5;
     wire [1:0] lane_5 = wr_ptr_5[2:1];
 
+    // Starts and the count after this word. A store overflow loses bytes, so both wait for the
+    // next phase.
+    wire       start_write_5 = write_5 & start_here_5;
+    wire       named_valid_next_5 = named_valid_5 & ~(write_5 & named_here_5) & ~overflow_5;
+    wire       count_valid_next_5 = (count_valid_5 | start_write_5) & ~overflow_5;
+    wire [7:0] count_next_5 = start_write_5 ? frame_last_5 : write_5 ? count_less_5 : count_5;
+
     reg                 write_6;
     reg                 write_odd_6;
     reg [8:0]           write_address_6;
@@ -492,8 +552,9 @@ module deframer #(
     reg                 word0_seen_6;
     reg                 overhead_bad_6;
     reg                 overflow_6;
-    reg                 start_set_6;
+    reg                 start_push_6;
     reg [6:0]           start_address_6;
+    reg                 lost_6;
     reg                 config_word0_6;
     reg                 config_overhead_6;
     reg                 config_payload_6;
@@ -514,8 +575,9 @@ module deframer #(
             word0_seen_6 <= 1'b0;
             overhead_bad_6 <= 1'b0;
             overflow_6 <= 1'b0;
-            start_set_6 <= 1'b0;
+            start_push_6 <= 1'b0;
             start_address_6 <= 7'd0;
+            lost_6 <= 1'b0;
             config_word0_6 <= 1'b0;
             config_overhead_6 <= 1'b0;
             config_payload_6 <= 1'b0;
@@ -530,13 +592,15 @@ module deframer #(
             write_lane_6 <= lane_5;
             for (row_index = 0; row_index < NCH; row_index = row_index + 1)
                 row_select_6[row_index] <= word_valid_5 & ~config_5 & (slot_5 == row_index[6:0]);
-            row_6 <= {word0_5, enabled_5, acc_5, write_5 ? wr_ptr_5 + 7'd1 : wr_ptr_5, cn_5, alarm_5};
+            row_6 <= {named_valid_next_5, named_address_5, count_valid_next_5, count_next_5,
+                      word0_5, enabled_5, acc_5, write_5 ? wr_ptr_5 + 7'd1 : wr_ptr_5, cn_5, alarm_5};
             channel_6 <= slot_5[5:0];
             word0_seen_6 <= word0_seen_5;
             overhead_bad_6 <= word_valid_5 & overhead_bad_5;
             overflow_6 <= word_valid_5 & ~config_5 & overflow_5;
-            start_set_6 <= word_valid_5 & start_set_5;
-            start_address_6 <= start_address_5;
+            start_push_6 <= word_valid_5 & ~config_5 & start_write_5;
+            start_address_6 <= wr_ptr_5;
+            lost_6 <= lost_5;
             config_word0_6 <= word_valid_5 & config_5 & word0_seen_5;
             config_overhead_6 <= word_valid_5 & config_overhead_5;
             config_payload_6 <= word_valid_5 & config_5 & payload_5;
@@ -610,10 +674,10 @@ module deframer #(
 
             assign rows[channel*ROW_BITS +: ROW_BITS] = row;
 
-            // Frame starts, two deep, the pacer watching the first. A start that the byte count from
-            // the newest entry predicts is not queued, and one that finds both entries in use replaces
-            // the second, so the first never moves before the pacer takes it.
-            wire start_push = row_write & start_set_6;
+            // Starts of the bytes in the store, three deep in write order, the pacer watching the
+            // first. A 64-byte store holds at most three T1 starts. A start that finds all three
+            // entries in use, which only phases off the count can bring, replaces the third.
+            wire start_push = row_write & start_push_6;
             wire start_pop = start_taken[channel];
             wire start_drop = row_write & overflow_6;
 
@@ -630,6 +694,12 @@ module deframer #(
             reg [6:0] first_address;
             reg       second_valid;
             reg [6:0] second_address;
+            reg       third_valid;
+            reg [6:0] third_address;
+
+            wire       first_kept = start_pop ? second_valid : first_valid;
+            wire       second_kept = start_pop ? third_valid : second_valid;
+            wire       third_kept = ~start_pop & third_valid;
 
             always @(posedge start_clock or negedge rst_n)
                 if (!rst_n) begin
@@ -637,23 +707,40 @@ module deframer #(
                     first_address <= 7'd0;
                     second_valid <= 1'b0;
                     second_address <= 7'd0;
+                    third_valid <= 1'b0;
+                    third_address <= 7'd0;
                 end else if (start_drop) begin
                     first_valid <= 1'b0;
                     second_valid <= 1'b0;
-                end else if (start_pop) begin
-                    first_valid <= second_valid | start_push;
-                    first_address <= second_valid ? second_address : start_address_6;
-                    second_valid <= second_valid & start_push;
-                    second_address <= start_address_6;
-                end else if (start_push & ~first_valid) begin
-                    first_valid <= 1'b1;
-                    first_address <= start_address_6;
-                end else if (start_push) begin
-                    second_valid <= 1'b1;
-                    second_address <= start_address_6;
+                    third_valid <= 1'b0;
+                end else begin
+                    first_valid <= first_kept | start_push;
+                    second_valid <= second_kept | (start_push & first_kept);
+                    third_valid <= third_kept | (start_push & second_kept);
+
+                    if (start_push & ~first_kept)
+                        first_address <= start_address_6;
+                    else if (start_pop)
+                        first_address <= second_address;
+
+                    if (start_push & first_kept & ~second_kept)
+                        second_address <= start_address_6;
+                    else if (start_pop)
+                        second_address <= third_address;
+
+                    if (start_push & second_kept)
+                        third_address <= start_address_6;
                 end
 
-            assign newest_start[channel*8 +: 8] = {first_valid, second_valid ? second_address : first_address};
+            // The count and the named start of a channel are dropped after a line gap or a mode
+            // change, at the channel's next row read. Only words read with the flag set clear it.
+            always @(posedge clk or negedge rst_n)
+                if (!rst_n)
+                    count_lost[channel] <= 1'b1;
+                else if (hunt | (restart_valid & (restart_channel == channel)))
+                    count_lost[channel] <= 1'b1;
+                else if (row_write & lost_6)
+                    count_lost[channel] <= 1'b0;
 
             // Overflow flush handshake
             wire flush_hit = flush_valid & (flush_channel == channel);

@@ -2,7 +2,7 @@
 // to trib_tx, holding back while the FIFO is full enough so that the round follows trib_clk.
 // Each channel has an NCO whose rate is the received Cn, smoothed, plus a term on the egress fill
 // against its set point of 32. An NCO overflow sends the byte at rd_ptr. Sync goes on the byte
-// that the deframer's next start names, and on every client frame length after a taken start.
+// that the deframer's next start names.
 
 module pacer #(
     parameter NCH = 63
@@ -11,7 +11,6 @@ module pacer #(
     input  wire             rst_n,
     input  wire             scan_en,
     input  wire             restart,
-    input  wire             line_aligned,
 
     input  wire [2*NCH-1:0] mode,
     input  wire             restart_valid,
@@ -77,9 +76,7 @@ module pacer #(
     // Pacing word fields
     localparam PHASE_LSB = 0;
     localparam RATE_LSB = 16;
-    localparam COUNT_LSB = 38;
-    localparam RUNNING_BIT = 46;
-    localparam START_SEEN_BIT = 47;
+    localparam RUNNING_BIT = 38;
 
     assign sram_bm = {64{1'b1}};
 
@@ -135,7 +132,6 @@ module pacer #(
 
     // Per-channel flags and rows
     reg  [NCH-1:0] restart_pending;
-    reg  [NCH-1:0] line_gap_pending;
     wire [8*NCH-1:0] rows;
 
     // Stage 2: channel inputs
@@ -148,7 +144,6 @@ module pacer #(
     reg [1:0] mode_2;
     reg       flush_2;
     reg       restart_2;
-    reg       line_gap_2;
     reg       alarm_2;
 
     // Channel inputs, read through an AND-OR tree on the one-hot select
@@ -184,7 +179,6 @@ module pacer #(
             mode_2 <= 2'd0;
             flush_2 <= 1'b0;
             restart_2 <= 1'b0;
-            line_gap_2 <= 1'b0;
             alarm_2 <= 1'b0;
         end else begin
             valid_2 <= valid_1 & ~restart;
@@ -196,7 +190,6 @@ module pacer #(
             mode_2 <= mode_1;
             flush_2 <= |(select_1 & flush_request);
             restart_2 <= |(select_1 & restart_pending);
-            line_gap_2 <= |(select_1 & line_gap_pending);
             alarm_2 <= row_1[0];
         end
 
@@ -204,13 +197,13 @@ module pacer #(
     wire [6:0]  cn_clamped_2 = (cn_2 > CN_LIMIT) ? CN_LIMIT[6:0] : cn_2[6:0];
     wire [16:0] target_2 = cn_clamped_2 * RATE_SCALE;
 
-    reg [47:0] state_3;
+    reg [38:0] state_3;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
-            state_3 <= 48'd0;
+            state_3 <= 39'd0;
         else
-            state_3 <= sram_dout[47:0];
+            state_3 <= sram_dout[38:0];
 
     reg        valid_3;
     reg [5:0]  channel_3;
@@ -222,7 +215,6 @@ module pacer #(
     reg [1:0]  mode_3;
     reg        flush_3;
     reg        restart_3;
-    reg        line_gap_3;
     reg        alarm_3;
 
     always @(posedge clk or negedge rst_n)
@@ -237,7 +229,6 @@ module pacer #(
             mode_3 <= 2'd0;
             flush_3 <= 1'b0;
             restart_3 <= 1'b0;
-            line_gap_3 <= 1'b0;
             alarm_3 <= 1'b0;
         end else begin
             valid_3 <= valid_2 & ~restart;
@@ -250,19 +241,16 @@ module pacer #(
             mode_3 <= mode_2;
             flush_3 <= flush_2;
             restart_3 <= restart_2;
-            line_gap_3 <= line_gap_2;
             alarm_3 <= alarm_2;
         end
 
     // Stage 4: rate estimate and NCO increment. A restarted channel reads as the all-zero word,
-    // which is the refill state with nothing seen. Phase and rate need no clearing for it because
-    // a channel that is not running takes neither. The increment uses the rate estimate from the
-    // channel's last round, one round late, which the filter does not notice.
+    // which is the refill state. Phase and rate need no clearing for it because a channel that is
+    // not running takes neither. The increment uses the rate estimate from the channel's last
+    // round, one round late, which the filter does not notice.
     wire [15:0] phase_3 = state_3[PHASE_LSB +: 16];
     wire [21:0] rate_3 = state_3[RATE_LSB +: 22];
-    wire [7:0]  count_3 = restart_3 ? 8'd0 : state_3[COUNT_LSB +: 8];
     wire        running_3 = ~restart_3 & state_3[RUNNING_BIT];
-    wire        start_seen_3 = ~restart_3 & ~line_gap_3 & state_3[START_SEEN_BIT];
     wire [21:0] rate_tracked_3 = rate_3 + {5'd0, target_3} - {5'd0, rate_3[21:RATE_SHIFT]};
     wire [7:0]  fill_error_3 = {1'b0, fill_3} - {1'b0, SET_POINT};
 
@@ -271,16 +259,6 @@ module pacer #(
     wire        increment_negative_3 = increment_raw_3[18];
     wire        increment_full_3 = ~increment_negative_3 & (increment_raw_3[17:16] != 2'b00);
 
-    reg [7:0] frame_last_3;
-
-    always @(*)
-        case (mode_3)
-            2'd1:    frame_last_3 = 8'd31;
-            2'd2:    frame_last_3 = 8'd24;
-            2'd3:    frame_last_3 = 8'd139;
-            default: frame_last_3 = 8'd0;
-        endcase
-
     reg        valid_4;
     reg [5:0]  channel_4;
     reg [6:0]  wr_ptr_4;
@@ -288,13 +266,10 @@ module pacer #(
     reg [21:0] rate_4;
     reg [15:0] phase_4;
     reg [16:0] increment_4;
-    reg [7:0]  count_4;
     reg        running_4;
-    reg        start_seen_4;
     reg        fill_ready_4;
     reg        fill_empty_4;
     reg        start_hit_4;
-    reg        frame_end_4;
     reg        mode_on_4;
     reg        flush_4;
     reg        restart_4;
@@ -309,13 +284,10 @@ module pacer #(
             rate_4 <= 22'd0;
             phase_4 <= 16'd0;
             increment_4 <= 17'd0;
-            count_4 <= 8'd0;
             running_4 <= 1'b0;
-            start_seen_4 <= 1'b0;
             fill_ready_4 <= 1'b0;
             fill_empty_4 <= 1'b0;
             start_hit_4 <= 1'b0;
-            frame_end_4 <= 1'b0;
             mode_on_4 <= 1'b0;
             flush_4 <= 1'b0;
             restart_4 <= 1'b0;
@@ -333,13 +305,10 @@ module pacer #(
                 increment_4 <= 17'h10000;
             else
                 increment_4 <= {1'b0, increment_raw_3[15:0]};
-            count_4 <= count_3;
             running_4 <= running_3;
-            start_seen_4 <= start_seen_3;
             fill_ready_4 <= (fill_3 >= SET_POINT);
             fill_empty_4 <= (fill_3 == 7'd0);
             start_hit_4 <= next_start_3[7] & (next_start_3[6:0] == rd_ptr_3);
-            frame_end_4 <= (count_3 == frame_last_3);
             mode_on_4 <= (mode_3 != 2'd0);
             flush_4 <= flush_3;
             restart_4 <= restart_3;
@@ -353,13 +322,10 @@ module pacer #(
     reg [6:0]  rd_ptr_5;
     reg [21:0] rate_5;
     reg [16:0] phase_sum_5;
-    reg [7:0]  count_5;
     reg        running_5;
-    reg        start_seen_5;
     reg        fill_ready_5;
     reg        fill_empty_5;
     reg        start_hit_5;
-    reg        frame_end_5;
     reg        mode_on_5;
     reg        flush_5;
     reg        restart_5;
@@ -373,13 +339,10 @@ module pacer #(
             rd_ptr_5 <= 7'd0;
             rate_5 <= 22'd0;
             phase_sum_5 <= 17'd0;
-            count_5 <= 8'd0;
             running_5 <= 1'b0;
-            start_seen_5 <= 1'b0;
             fill_ready_5 <= 1'b0;
             fill_empty_5 <= 1'b0;
             start_hit_5 <= 1'b0;
-            frame_end_5 <= 1'b0;
             mode_on_5 <= 1'b0;
             flush_5 <= 1'b0;
             restart_5 <= 1'b0;
@@ -391,13 +354,10 @@ module pacer #(
             rd_ptr_5 <= rd_ptr_4;
             rate_5 <= rate_4;
             phase_sum_5 <= {1'b0, phase_4} + increment_4;
-            count_5 <= count_4;
             running_5 <= running_4;
-            start_seen_5 <= start_seen_4;
             fill_ready_5 <= fill_ready_4;
             fill_empty_5 <= fill_empty_4;
             start_hit_5 <= start_hit_4;
-            frame_end_5 <= frame_end_4;
             mode_on_5 <= mode_on_4;
             flush_5 <= flush_4;
             restart_5 <= restart_4;
@@ -412,34 +372,17 @@ module pacer #(
     wire byte_due_5 = pacing_5 & phase_sum_5[16];
     wire send_5 = byte_due_5 & ~fill_empty_5;
     wire underrun_5 = byte_due_5 & fill_empty_5;
-    wire explicit_start_5 = send_5 & start_hit_5;
-    wire predicted_start_5 = send_5 & start_seen_5 & frame_end_5;
-    wire sync_5 = explicit_start_5 | predicted_start_5;
+    wire sync_5 = send_5 & start_hit_5;
     wire started_5 = waiting_5 & fill_ready_5;
 
     reg [15:0] phase_next_5;
-    reg [7:0]  count_next_5;
     reg        running_next_5;
-    reg        start_seen_next_5;
     reg        alarm_next_5;
     reg [6:0]  rd_ptr_next_5;
 
     always @(*) begin
         phase_next_5 = pacing_5 ? phase_sum_5[15:0] : 16'd0;
-
-        if (send_5 & sync_5)
-            count_next_5 = 8'd0;
-        else if (send_5 & (count_5 != 8'hFF))
-            count_next_5 = count_5 + 8'd1;
-        else if (pacing_5 | waiting_5)
-            count_next_5 = count_5;
-        else
-            count_next_5 = 8'd0;
-
         running_next_5 = (pacing_5 & ~underrun_5) | started_5;
-
-        // An underrun leaves a gap the client sees, so marks wait for the next taken start.
-        start_seen_next_5 = ((pacing_5 & ~underrun_5) | waiting_5) & (start_seen_5 | explicit_start_5);
 
         if (flushing_5 | underrun_5)
             alarm_next_5 = 1'b1;
@@ -458,8 +401,8 @@ module pacer #(
             rd_ptr_next_5 = rd_ptr_5;
     end
 
-    wire [47:0] state_next_5 = {start_seen_next_5, running_next_5, count_next_5, rate_5, phase_next_5};
-    wire        take_start_5 = explicit_start_5 | flushing_5 | off_5;
+    wire [38:0] state_next_5 = {running_next_5, rate_5, phase_next_5};
+    wire        take_start_5 = sync_5 | flushing_5 | off_5;
     wire [8:0]  store_word_5 = {channel_5, rd_ptr_5[5:3]};
 
     // Pacing state port
@@ -481,7 +424,7 @@ module pacer #(
             sram_wen <= valid_5 & ~restart;
             sram_ren <= launch;
             sram_addr <= launch ? channel_next : channel_5;
-            sram_din <= {16'd0, state_next_5};
+            sram_din <= {25'd0, state_next_5};
         end
 
     // Store port B: men one cycle ahead of ren, so the deframer sees each read coming
@@ -543,16 +486,6 @@ module pacer #(
                     restart_pending[channel] <= 1'b1;
                 else if (select_1[channel])
                     restart_pending[channel] <= 1'b0;
-
-            // A line gap loses received bytes, so the byte count no longer predicts frame starts.
-            // Marks then wait for the channel's next explicit start.
-            always @(posedge clk or negedge rst_n)
-                if (!rst_n)
-                    line_gap_pending[channel] <= 1'b0;
-                else if (~line_aligned)
-                    line_gap_pending[channel] <= 1'b1;
-                else if (select_1[channel])
-                    line_gap_pending[channel] <= 1'b0;
         end
     endgenerate
 
