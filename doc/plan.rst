@@ -116,7 +116,7 @@ NCH    SLOTS  L    Idle words  P    Packets per frame
 =====  =====  ===  ==========  ===  =================
 
 The packet count per frame is floor(P / 8) but never more than 37. The
-per-channel logic is about 200 cells, so NCH moves the cell count more than
+per-channel logic is about 250 cells, so NCH moves the cell count more than
 anything else. If the first synthesis asks for more than 64 channels, the planned
 size is corrected instead, and the design is neither padded nor cut.
 
@@ -238,15 +238,19 @@ overflow or an egress underrun. Until then the pacer sends no byte for it. A
 byte that is due when the fill is 0 is an underrun (see Overflow and
 underrun).
 
-The pacer also rebuilds the client frame marks. The deframer turns each
-non-zero received phase into the store address of that frame start. When the
-pacer sends the byte at that address it asserts tout_sync and starts counting
-bytes, and every flen bytes after it gets tout_sync too. A later valid phase
-replaces the count, so the marks resynchronize within one container if the
-count ever disagrees. After a mode change the pacer marks nothing until it
-sends a byte that a received phase names as a frame start (a phase received
-before the change included), and it then counts flen bytes of the new mode
-from that byte.
+The pacer also rebuilds the client frame marks, from the starts that the
+deframer finds as it writes the egress store. A valid received phase names
+the store address of a start among the container's data bytes, and from
+every start the deframer counts flen bytes to the next. Each written byte
+that a phase names or the count reaches is queued as a start, so a channel's
+queue holds the starts of the bytes in its store, at most three (T1). The
+pacer asserts tout_sync on a byte when it is the first queued start. A valid
+phase restarts the count at its byte, so the marks resynchronize within one
+container if the count ever disagrees. The queue is kept across a tributary
+reset, a line gap and a mode change, so the bytes already in the store keep
+their marks. A line gap or a mode change drops the count, and the marks of
+later bytes start again from the next valid phase. An egress overflow clears
+the queue as well.
 
 
 Units and pipeline
@@ -333,9 +337,9 @@ line_rx_fifo     17     16     line_rx            deframer
 
 State that is touched on every word lives in flip-flop arrays with one gated
 row per channel. That covers the ingress wr_ptr and rd_ptr, acc, Cn and bsm,
-the egress wr_ptr, rd_ptr, acc, received Cn and next frame start, the mode,
-the alarms and the pending error flags, about 90 flip-flops and 200 cells per
-channel (estimate). Slow state sits in the three 64x64 SRAMs (framing state,
+the egress wr_ptr, rd_ptr, acc, received Cn, frame start count, named
+start and three-entry start queue, the mode, the alarms and the pending
+error flags, about 115 flip-flops and 250 cells per channel (estimate). Slow state sits in the three 64x64 SRAMs (framing state,
 filter integrators, pacer rate and accumulator), one word per channel. Zero is
 the start state of every state word.
 
@@ -567,8 +571,9 @@ the core sides of both line FIFOs. The deframer goes to hunt. It discards
 every word, slot NCH included, until the next lrx_sof, and takes that word as
 word 0 at once, without waiting for the flywheel. The positioner abandons its
 frame, starts again at frame word 0 without the 40-word condition, and the
-line side waits for 48 words with a word 0 at the head. Store pointers, Cn
-and filter state are kept, so the channels carry on once the line is back.
+line side waits for 48 words with a word 0 at the head. Store pointers, Cn,
+filter state and the queued frame starts are kept, so the channels carry on
+once the line is back.
 
 A tributary reset alone (TRIB_RESET) resets trib_rx, trib_tx and the core
 sides of both tributary FIFOs. trib_rx accepts no byte until it has seen a
@@ -833,13 +838,11 @@ effect on a user of the chip.
        initialize, and trib_rx holds back its push while the FIFO is full.
      - A tributary bus that runs faster than the core drains it loses bytes
        that no register counts. The channel's store alarms still show it.
-   * - The deframer loses one of three unpredicted client frame starts
-       within one store window, because it holds two pending starts. The
-       last start replaces the second entry, so the start lost is the
-       middle one (seen in a testbench trial, run record Mutant survivors).
+   * - The deframer holds three pending frame starts per channel, and a
+       fourth start in one store window replaces the third.
      - That start is not marked on the tributary bus, and the channel
-       realigns at the next valid phase. Only a corrupt or misaligned line
-       brings three starts in one window.
+       realigns at the next valid phase. Only phases off the count bring a
+       fourth start into a 64-byte store.
    * - The TAP has no boundary-scan register.
      - Board interconnect cannot be tested through JTAG.
    * - The twelve testbench runs take 90 to 127 s together.

@@ -130,7 +130,7 @@ the TAP passed with both SDF files (`runs/gate_sdf.rst`,
 | Weakness | Reason | Effect on the user |
 |---|---|---|
 | DROPPED_BYTES leaves out bytes that trib_rx drops at a full input FIFO | the counter counts the bytes popped while the state memories initialize, and trib_rx holds back its push while the FIFO is full, so a byte that arrives then is lost without a count | a tributary bus that runs faster than the core drains it loses bytes that no register counts; the store alarms still show the channel's trouble |
-| The deframer loses one of three unpredicted client frame starts within one store window, the middle one | it holds two pending starts per window, and the last start replaces the second entry (seen in a testbench trial, `runs/mutant_survivors.rst`) | that frame start is not marked on the tributary bus, and the channel realigns at the next valid phase; it takes a corrupt or misaligned line to bring three starts in one window |
+| The deframer loses a fourth client frame start within one store window | it holds three pending starts per channel, and a fourth replaces the third | that frame start is not marked on the tributary bus, and the channel realigns at the next valid phase; only phases off the count bring a fourth start into a 64-byte store |
 | The TAP has no boundary-scan register | the plan gives the TAP IDCODE and the BIST and scan controls only | board interconnect cannot be tested through JTAG (no EXTEST or SAMPLE) |
 | The flow at the head of main misses setup (release 1.2 candidate, -0.306 ns at slow) and two other sign-off items | the placement's slew limit of 1.2 ns let small gates drive long wires, which the route made longer; the tree stage does not repair the gate copies' scan enable nets; tdo's clock inverter hangs one level too deep (`runs/release_1_2.rst`) | a rebuild from the head of main is not signable; release 1.1 at commit f74033b is |
 | Setup margin is 27 ps at slow | the worst path, justification sample_channel[0] to filter_fill[6], fans out through three buffer levels and crosses the core twice, since the unit's cells are spread over most of its width | none at the rated corner; a later change to placement or routing can take the margin away, and keeping the unit's cells together has not been tried |
