@@ -19,8 +19,14 @@ exclude_forwarded_outputs
 read_route_parasitics 4_cts
 report_figures 4_cts_before
 
-# The gate copies load their enables (clock.tcl)
+# The gate copies load their enables and share their scan enable nets
+# (clock.tcl). repair_design leaves a net with a constant on it alone, so
+# the case analysis of scan_en and test_mode is lifted while it runs, as at
+# placement, and slew is held to the placement's limit (3_place.tcl).
+set_max_transition 1.2 [current_design]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair against the propagated clocks, setup first
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap

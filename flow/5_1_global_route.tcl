@@ -17,7 +17,13 @@ report_figures 5_1_global_route_before
 # routed nets came out up to 3x longer than placement had estimated. With
 # the global route's parasitics read back as SPEF, the resizer estimates
 # only the nets it changes (see route.tcl).
+#
+# Slew is held to the placement's limit of 1.2 ns (3_place.tcl) against the
+# routed wires too. With the Liberty's 2.5 ns here, the release 1.2
+# candidate kept a sg13g2_nand3_1 driving 193 fF at 2.0 ns on its worst
+# path, which read -1.315 ns once extracted.
 global_route -start_incremental
+set_max_transition 1.2 [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -verbose
 remove_buffer_chains

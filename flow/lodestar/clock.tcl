@@ -47,6 +47,12 @@ proc is_clock_gate {inst} {
   string match sg13g2_*lgcp* [[$inst getMaster] getName]
 }
 
+# An inverter on a clock net drives registers that take the falling edge
+# (jtag_tap's tdo register), so it stands in for a leaf buffer.
+proc is_clock_inverter {inst} {
+  string match sg13g2_inv_* [[$inst getMaster] getName]
+}
+
 proc is_clock_mux {inst} {
   string match sg13g2_mux2* [[$inst getMaster] getName]
 }
@@ -183,13 +189,14 @@ proc build_gated_leaves {} {
 }
 
 # Level at which a load of a root net is driven, counted from the leaf
-# buffers at 0: a register or other cell at 0, an SRAM clock pin at 1
-# (beside the leaf buffers' inputs), a clock gate at 2, and a test clock mux
+# buffers at 0: a register or other cell at 0, an SRAM clock pin or a clock
+# inverter at 1 (beside the leaf buffers' inputs), a clock gate at 2, and a test clock mux
 # input one above the root buffer of the tree behind its mux.
 proc load_level {iterm} {
   global mux_levels
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} { return 1 }
+  if {[is_clock_inverter $inst]} { return 1 }
   if {[is_clock_gate $inst]} { return 2 }
   if {[is_clock_mux $inst] && [dict exists $mux_levels [$inst getName]]} {
     return [dict get $mux_levels [$inst getName]]

@@ -97,14 +97,14 @@ set ring_channel 60.0
 set place_density 0.50
 
 # Repair settings. Every timing step estimates sign-off's own corners
-# (common.tcl), so the margins only cover what a later stage adds: setup
-# 0.1 ns and hold 0.03 ns. Slew and capacitance keep 20% in hand for the
-# detours of detailed routing. A buf_1 drives no net that repair makes,
-# since two such fanout buffers broke the slew and capacitance limits at
-# sign-off.
-set setup_margin 0.1
-set hold_margin 0.03
-set test_hold_margin 0.03
+# (common.tcl). The margins are the sign-off goals (setup 0.15 ns, hold
+# 0.03 ns) plus what a later stage adds: setup 0.2 ns and hold 0.05 ns.
+# Slew and capacitance keep 20% in hand for the detours of detailed
+# routing. A buf_1 drives no net that repair makes, since two such fanout
+# buffers broke the slew and capacitance limits at sign-off.
+set setup_margin 0.2
+set hold_margin 0.05
+set test_hold_margin 0.05
 set repair_slew_margin 20
 set repair_cap_margin 20
 set repair_dont_use [concat $dont_use_cells sg13g2_buf_1]
