@@ -173,6 +173,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 # GRT-0703 (no route segment reaches a pin); the nets are routed globally
 # again after the repair instead.
 if {$flow_mode eq "func"} {
+  # Slew is held to 1.2 ns on the extracted wires too, as at placement and
+  # global route.
+  set_max_transition 1.2 [current_design]
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -verbose
   buffer_violating_drivers
   load_parasitics
