@@ -263,6 +263,9 @@ package lodestar_model;
     int pending_block;
     int framing_injected;
     int block_injected;
+    int short_frames;
+    bit frame_short;
+    int misplaced_step;
   } client_source_t;
 
   function automatic client_source_t client_start(logic [1:0] mode, logic [31:0] seed);
@@ -280,6 +283,9 @@ package lodestar_model;
     source.pending_block = 0;
     source.framing_injected = 0;
     source.block_injected = 0;
+    source.short_frames = 0;
+    source.frame_short = 0;
+    source.misplaced_step = 0;
     return source;
   endfunction
 
@@ -289,7 +295,11 @@ package lodestar_model;
     return lfsr[7:0];
   endfunction
 
-  // Returns the next byte; start is 1 on the first byte of a client frame
+  // Returns the next byte; start is 1 on the first byte of a client frame.
+  // Frames are two bytes long while short_frames lasts, so every mark after the first is
+  // misplaced and the monitor's hunts pass in few bytes. misplaced_step 1 inverts C3 (E1) or C4
+  // (T1) of the next compare, then marks byte 7 of E1 frame 5 or 13, or byte 5 of T1 frame 21,
+  // so the compare frame starts at a misplaced mark.
   function automatic logic [7:0] client_next(inout client_source_t source, output bit start);
     logic [7:0] value;
     logic [7:0] flip;
@@ -297,7 +307,12 @@ package lodestar_model;
     bit framing_byte;
     bit block_end;
 
-    length = client_frame_bytes(source.mode);
+    if (source.position == 0) begin
+      source.frame_short = source.short_frames > 0;
+      if (source.frame_short)
+        source.short_frames--;
+    end
+    length = source.frame_short ? 2 : client_frame_bytes(source.mode);
     start = (source.position == 0);
     flip = 0;
     framing_byte = 0;
@@ -370,6 +385,18 @@ package lodestar_model;
       source.block_injected++;
     end
     value ^= flip;
+
+    // Misplaced mark on a CRC compare frame
+    if (source.misplaced_step == 1 && source.position == 0
+        && ((source.mode == MODE_E1 && source.frame % 8 == 4) || (source.mode == MODE_T1 && source.frame == 13))) begin
+      value ^= (source.mode == MODE_E1) ? 8'h80 : 8'h01;
+      source.misplaced_step = 2;
+    end else if (source.misplaced_step == 2
+                 && ((source.mode == MODE_E1 && source.frame % 8 == 5 && source.position == 7)
+                     || (source.mode == MODE_T1 && source.frame == 20 && source.position == 5))) begin
+      start = 1;
+      source.misplaced_step = 3;
+    end
 
     // Block ends: the check just formed goes out in the next block
     if (block_end) begin

@@ -201,6 +201,7 @@ module lodestar_tb;
   int in_slot = 0;
   bit tributary_quiet = 0;
   bit offer_first_cycle = 0;
+  int sync_skip = 0;
 
   // An array element passed as inout comes back into the wrong element in the simulator we
   // use, so each source state goes through a local copy
@@ -221,7 +222,10 @@ module lodestar_tb;
         continue;
       end
       if (in_slot == 0) begin
-        tin_sync = 1;
+        if (sync_skip > 0)
+          sync_skip--;
+        else
+          tin_sync = 1;
       end else begin
         c = in_slot - 1;
         carry = 0;
@@ -465,6 +469,9 @@ module lodestar_tb;
   logic [8:0] egress_pending [NCH_MAX][PENDING];
   int egress_pending_count [NCH_MAX];
   bit egress_marks_found [NCH_MAX];
+  bit egress_marks_kept [NCH_MAX];
+  int egress_gap_from [NCH_MAX];
+  bit egress_gap_anchored [NCH_MAX];
   int egress_marks [NCH_MAX];
   int egress_errors [NCH_MAX];
   int egress_carried [NCH_MAX];
@@ -480,6 +487,13 @@ module lodestar_tb;
   function automatic void egress_allow_jump(int c, int frames);
     egress_jump_until[c] = tx_frames + frames;
     egress_marks_found[c] = 0;
+  endfunction
+
+  // A reset that loses only bytes in flight: the stream may skip ahead, but every byte that
+  // leaves the store keeps its mark
+  function automatic void egress_allow_skip(int c, int frames);
+    egress_jump_until[c] = tx_frames + frames;
+    egress_marks_kept[c] = 1;
   endfunction
 
   function automatic void egress_restart(int c);
@@ -498,12 +512,19 @@ module lodestar_tb;
       egress_marks[c]++;
       egress_marks_found[c] = 1;
     end
-    if (tx_frames <= egress_jump_until[c])
+    if (tx_frames <= egress_jump_until[c] && !egress_marks_kept[c])
       egress_mark_wait[c] = 1;
     else if (egress_mark_wait[c] && expected_anchor[c][index % HISTORY])
       egress_mark_wait[c] = 0;
     if (index < egress_mark_from[c] || egress_mark_wait[c])
       return;
+
+    // Bytes written after a line gap are marked again from the next received phase
+    if (index >= egress_gap_from[c] && !egress_gap_anchored[c]) begin
+      if (!expected_anchor[c][index % HISTORY])
+        return;
+      egress_gap_anchored[c] = 1;
+    end
     if (sync && !entry[8]) begin
       `BENCH_ERROR(("ERROR egress channel %0d: tout_sync on byte %0d, which starts no client frame", c, index))
       egress_errors[c]++;
@@ -812,6 +833,8 @@ module lodestar_tb;
   int sof_extra_now = -1;
   bit config_zero_next = 0;
   bit config_zero_now = 0;
+  int config_count_next = -1;
+  int config_count_now = -1;
   logic [31:0] oversize_lfsr = 32'h1357_9BDF;
 
   // Receive side of the chip's deframer, per the container rules
@@ -1050,17 +1073,19 @@ module lodestar_tb;
 
   function automatic logic [15:0] rx_config_word(int cword);
     logic [31:0] overhead;
+    int count;
     int packet;
     int id;
 
     if (config_zero_now)
       return 16'h0000;
+    count = config_count_now >= 0 ? config_count_now : packets;
     if (cword <= 1) begin
-      overhead = encode_overhead(8'(nch), 8'(packets), 8'h00);
+      overhead = encode_overhead(8'(nch), 8'(count), 8'h00);
       return cword == 0 ? overhead[31:16] : overhead[15:0];
     end
     packet = (cword - 2) / 4;
-    if (packet >= packets)
+    if (packet >= count)
       return 16'h0000;
 
     if ((cword - 2) % 4 == 0) begin
@@ -1142,6 +1167,8 @@ module lodestar_tb;
         sof_extra_next = -1;
         config_zero_now = config_zero_next;
         config_zero_next = 0;
+        config_count_now = config_count_next;
+        config_count_next = -1;
         rx_slot = 0;
         rx_cword = 0;
         rx_frames++;
@@ -1756,6 +1783,39 @@ module lodestar_tb;
     for (int c = 0; c < nch; c++)
       if (phase_injected[c] != 2)
         `BENCH_ERROR(("ERROR channel %0d took %0d of the 2 injected phases", c, phase_injected[c]))
+    sync_slots_missing();
+  endtask
+
+  // One to three rounds in a row without their sync slot, in six places. Their bytes must
+  // still reach the line, with no jump in the stream.
+  task automatic sync_slots_missing();
+    int offered_before [NCH_MAX];
+    int offered_after [NCH_MAX];
+    int ingress_jumps_before [NCH_MAX];
+    int skipped;
+    for (int c = 0; c < nch; c++) begin
+      offered_before[c] = offered_count[c];
+      ingress_jumps_before[c] = ingress_jumps[c];
+    end
+    skipped = 0;
+    for (int place = 0; place < 6; place++) begin
+      while (in_slot != 1)
+        @(posedge trib_clk);
+      sync_skip = place % 3 + 1;
+      skipped += sync_skip;
+      repeat ((sync_skip + 8) * slots)
+        @(posedge trib_clk);
+    end
+    for (int c = 0; c < nch; c++)
+      offered_after[c] = offered_count[c];
+    $display("%0.1f us: %0d rounds sent without their sync slot", $realtime / 1000.0, skipped);
+    wait_tx_frames(3);
+    for (int c = 0; c < nch; c++)
+      if (ingress_state[c] != ALIGNED || ingress_next[c] < offered_after[c]
+          || ingress_start[c] > offered_before[c] || ingress_jumps[c] != ingress_jumps_before[c])
+        `BENCH_ERROR(("ERROR channel %0d: bytes of rounds without a sync slot lost at ingress (state %0d, byte %0d of %0d, %0d jumps)",
+                      c, ingress_state[c], ingress_next[c], offered_after[c],
+                      ingress_jumps[c] - ingress_jumps_before[c]))
   endtask
 
   // Phase 0 first, so the last true start has left the egress store (about 32 bytes) when the
@@ -1821,9 +1881,20 @@ module lodestar_tb;
   // Channels 0 to 7: E1 on 0, 3, 6, T1 on 1, 4, 7, VC-12 on 2, 5. The errors start at once,
   // so some fall before the monitor is in frame, where the model says they count nothing.
   task automatic run_framing();
+    time_limit_us = 5000.0;
     power_up(-30.0, -80.0, 40.0);
     sources_start(0, 7);
+    misplaced_start(10, MODE_E1);
+    misplaced_start(11, MODE_T1);
     configure_channels(0, 7, 0);
+    fork
+      framing_errors();
+      misplaced_compare(10);
+      misplaced_compare(11);
+    join
+  endtask
+
+  task automatic framing_errors();
     inject(6, INJECT_BLOCK, 1);
     inject(5, INJECT_BLOCK, 1);
     inject(1, INJECT_FPS, 1);
@@ -1837,6 +1908,65 @@ module lodestar_tb;
       check(REG_CHANNEL_ALARM + 16'(c), 0);
     end
     expect_monitor_counts(0, 7);
+    checks_wait();
+  endtask
+
+  // A channel for the CRC compare at a misplaced mark. It runs at the full bus rate, which
+  // overflows its stores, and its first frames are short until the monitor has its alignment,
+  // so neither its streams nor its phases are checked.
+  task automatic misplaced_start(int c, logic [1:0] mode);
+    source_format(c, mode);
+    source[c].short_frames = 1 << 20;
+    source_burst[c] = 1;
+    source_on[c] = 1;
+    ingress_allow_jump(c, 1 << 20);
+    egress_allow_jump(c, 1 << 20);
+    ingress_phase_from[c] = 1 << 30;
+    void'(request_add(OPCODE_WRITE, REG_CHANNEL_MODE + 16'(c), 32'(mode)));
+  endtask
+
+  // Whole frames from the last frame of a block once the monitor has its alignment (E1
+  // multiframe found, T1 past the hunt), so the next block is taken in full. The first whole
+  // frame starts at a misplaced mark, which must not fall on that block's first byte. Then a
+  // C bit of the following compare is inverted and its frame starts at a misplaced mark. The
+  // model counts no CRC event there, and the chip must not either.
+  task automatic misplaced_compare(int c);
+    logic [1:0] mode;
+    mode = source[c].mode;
+    forever begin
+      @(posedge trib_clk);
+      if (!monitor_on[c])
+        continue;
+      if (mode == MODE_E1 && monitor[c].multiframe == MULTIFRAME_FOUND && monitor[c].frame % 8 == 6)
+        break;
+      if (mode == MODE_T1 && monitor[c].align != ALIGN_HUNT && monitor[c].frame == 23)
+        break;
+    end
+    source[c].short_frames = 0;
+    $display("%0.1f us: channel %0d aligned on short frames", $realtime / 1000.0, c);
+
+    while (!(monitor[c].done_full && monitor_loss(monitor[c]) == 0
+             && (mode == MODE_E1 ? monitor[c].frame % 8 < 4 : monitor[c].frame < 14)))
+      @(posedge trib_clk);
+    source[c].misplaced_step = 1;
+    while (!(source[c].misplaced_step == 2 && source[c].position > 0
+             && (mode == MODE_E1 ? source[c].frame % 8 == 5 : source[c].frame == 20)))
+      @(posedge trib_clk);
+    if (!monitor[c].done_full || monitor_loss(monitor[c]))
+      `BENCH_ERROR(("ERROR channel %0d: the CRC compare under test would not be made", c))
+    while (source[c].misplaced_step != 3)
+      @(posedge trib_clk);
+    $display("%0.1f us: channel %0d marked byte %0d of frame %0d, framing %0d, CRC %0d (model)", $realtime / 1000.0,
+             c, mode == MODE_E1 ? 7 : 5, source[c].frame + (mode == MODE_T1), monitor[c].framing_events,
+             monitor[c].crc_events);
+
+    // E1 loses its alignment on the grid the mark shifted, and raises no event in the hunt
+    for (int k = 0; k < 12 * 32 && mode == MODE_E1 && monitor[c].align == ALIGN_IN_FRAME; k++)
+      repeat (slots)
+        @(posedge trib_clk);
+    repeat (4 * slots)
+      @(posedge trib_clk);
+    expect_monitor_counts(c, c);
     checks_wait();
   endtask
 
@@ -1866,8 +1996,27 @@ module lodestar_tb;
     checks_wait();
   endtask
 
+  // Two-bit errors, all-zero overheads and Cn 65 with a good CRC in turn, every frame, on
+  // channels that are off
+  bit off_channel_faults = 0;
+
+  task automatic off_channel_overheads(int first, int last);
+    for (int frame = 0; off_channel_faults; frame++) begin
+      for (int c = first; c <= last; c++) begin
+        case ((frame + c) % 3)
+          0: inject_next[c] = INJECT_DOUBLE;
+          1: inject_next[c] = INJECT_ZERO;
+          default: inject_next[c] = INJECT_OVERSIZE;
+        endcase
+        inject_bit_next[c] = frame + c;
+      end
+      @(rx_frame_event);
+    end
+  endtask
+
   // Channels 0 to 5, with faults on the overheads the chip receives. They start once the
-  // first containers are back, so the egress check covers them when it lines up.
+  // first containers are back, so the egress check covers them when it lines up. Channels 6
+  // to 11 are off and get faults too, which must raise no count or alarm.
   task automatic run_overhead();
     power_up(10.0, 60.0, -20.0);
     sources_start(0, 5);
@@ -1876,6 +2025,10 @@ module lodestar_tb;
     checks_wait();
     wait_ingress("before the faults", 4);
     @(rx_frame_event);
+    off_channel_faults = 1;
+    fork
+      off_channel_overheads(6, 11);
+    join_none
     inject_next[0] = INJECT_SINGLE;
     inject_bit_next[0] = 13;
     inject_next[1] = INJECT_SINGLE;
@@ -1896,10 +2049,18 @@ module lodestar_tb;
       check(error_count_address(c, COUNT_OVERHEAD), overhead_lost[c]);
       check(REG_CHANNEL_ALARM + 16'(c), 0, 32'h8);
     end
+    for (int c = 6; c < 12; c++) begin
+      check(error_count_address(c, COUNT_OVERHEAD), 0);
+      check(REG_CHANNEL_ALARM + 16'(c), 0);
+    end
     check(REG_SOF_ERRORS, 1);
     check(REG_DROPPED_WORDS, 0);
     check(REG_STATUS, 32'h7);
     checks_wait();
+    off_channel_faults = 0;
+    for (int c = 6; c < 12; c++)
+      if (overhead_lost[c] < 4)
+        `BENCH_ERROR(("ERROR off channel %0d got only %0d bad overheads", c, overhead_lost[c]))
     $display("overheads corrected %0d %0d %0d %0d %0d %0d, lost %0d %0d %0d %0d %0d %0d", overhead_corrected[0],
              overhead_corrected[1], overhead_corrected[2], overhead_corrected[3], overhead_corrected[4],
              overhead_corrected[5], overhead_lost[0], overhead_lost[1], overhead_lost[2], overhead_lost[3],
@@ -1954,6 +2115,22 @@ module lodestar_tb;
     check(REG_PACKET_DROPS, dropped);
     check(REG_PACKET_ERRORS, 2);
     check(REG_PACKET_ERRORS, 0);
+    checks_wait();
+
+    // A slot with one packet more than K, all good reads, is rejected whole, so any answer is
+    // an error
+    config_count_next = packets + 1;
+    @(rx_frame_event);
+    for (int k = 0; k <= packets; k++) begin
+      id = request_add(OPCODE_READ, REG_CHIP_ID, 0);
+      request_answered[id] = 0;
+    end
+    @(rx_frame_event);
+    if (request_sent != request_added)
+      `BENCH_ERROR(("ERROR %0d of the %0d packets of the oversized slot not sent", request_added - request_sent,
+                    packets + 1))
+    check(REG_PACKET_ERRORS, 1);
+    check(REG_PACKET_DROPS, 0);
     checks_wait();
   endtask
 
@@ -2120,6 +2297,29 @@ module lodestar_tb;
     expect_traffic("after the core reset", 1);
   endtask
 
+  // Channels 8 and up carry T1 at its nominal rate, so every container brings a phase
+  function automatic void t1_channels_configure();
+    for (int c = 8; c < nch; c++) begin
+      client_ppm[c] = 0.0;
+      source_format(c, MODE_T1);
+      source_phase[c] = 32'(c) * 32'h0400_0000;
+      void'(request_add(OPCODE_WRITE, REG_CHANNEL_MODE + 16'(c), 32'(MODE_T1)));
+    end
+  endfunction
+
+  function automatic void t1_sources_on();
+    for (int c = 8; c < nch; c++)
+      source_on[c] = 1;
+  endfunction
+
+  function automatic void t1_channels_skip(int frames);
+    for (int c = 8; c < nch; c++) begin
+      ingress_allow_jump(c, frames);
+      egress_allow_skip(c, frames);
+      egress_marks_found[c] = egress_marks[c] > 0;
+    end
+  endfunction
+
   // LINE_RESET in mid-traffic. The pulse follows the end of the frame that carries the
   // response, so a request sent right after the response is still answered.
   task automatic run_reset_line();
@@ -2132,7 +2332,12 @@ module lodestar_tb;
     power_up(50.0, -100.0, 0.0);
     sources_start(0, 7);
     configure_channels(0, 7, 0);
-    wait_ingress("before the reset", 4);
+    t1_channels_configure();
+    t1_sources_on();
+    while (request_sent < request_added)
+      @(rx_frame_event);
+    wait_streams("before the reset", 6);
+    wait_tx_frames(8);
 
     // Clears the words dropped by the start-up hunt
     check_range(REG_DROPPED_WORDS, 0, 2 * FRAME_WORDS);
@@ -2142,10 +2347,16 @@ module lodestar_tb;
     before_id = request_add(OPCODE_READ, REG_NCH, 0);
     tx_break = 1;
     all_streams_may_jump(5);
+    t1_channels_skip(8);
     frame = tx_frames;
     while (tx_frames == frame)
       @(posedge ltx_clk);
     cut_time = tx_frame_time;
+
+    // Bytes from here on may be lost in the gap
+    for (int c = 8; c < nch; c++)
+      egress_gap_from[c] = expected_count[c];
+
     $display("LINE_RESET answered at %0.3f us, the frame carrying it ended at %0.3f us",
              request_done_time[reset_id] / 1000.0, cut_time / 1000.0);
 
@@ -2171,9 +2382,13 @@ module lodestar_tb;
   task automatic run_reset_trib();
     int id;
     int frame;
+    time_limit_us = 4000.0;
     power_up(-20.0, 70.0, 90.0);
     sources_start(0, 7);
     configure_channels(0, 7, 0);
+    t1_channels_configure();
+    while (request_sent < request_added)
+      @(rx_frame_event);
     wait_streams("before the reset", 6);
 
     id = request_add(OPCODE_WRITE, REG_CONTROL, 32'd1 << CONTROL_TRIB_RESET);
@@ -2191,9 +2406,31 @@ module lodestar_tb;
     quiet_end = tx_frame_time + 2000.0;
     wait_us(5.0);
     egress_round_break = 0;
+
+    // Then the clients of channels 8 and up start, for a second pulse in which their stored
+    // bytes must keep their marks. They are held back until now because the first pulse's
+    // quiet windows assume that tout is 0 from 0.3 us after the frame end, and with every
+    // channel busy it was seen active 0.315 us after it. The second pulse's windows are not
+    // checked.
+    t1_sources_on();
     check(REG_STATUS, 32'h7);
     checks_wait();
     expect_traffic("after the tributary reset", 1);
+    wait_streams("before the second reset", 6);
+    wait_tx_frames(8);
+    id = request_add(OPCODE_WRITE, REG_CONTROL, 32'd1 << CONTROL_TRIB_RESET);
+    request_wait(id);
+    all_streams_may_jump(5);
+    t1_channels_skip(5);
+    egress_round_break = 1;
+    frame = tx_frames;
+    while (tx_frames == frame)
+      @(posedge ltx_clk);
+    $display("second TRIB_RESET answered at %0.3f us, the frame carrying it ended at %0.3f us",
+             request_done_time[id] / 1000.0, tx_frame_time / 1000.0);
+    wait_us(5.0);
+    egress_round_break = 0;
+    expect_traffic("after the second tributary reset", 2);
   endtask
 
   // The line clock stops for a while, which only pauses the line. Then the core clock stops,
@@ -2480,6 +2717,9 @@ module lodestar_tb;
       egress_carried[c] = 0;
       egress_marks[c] = 0;
       egress_marks_found[c] = 0;
+      egress_marks_kept[c] = 0;
+      egress_gap_from[c] = 1 << 30;
+      egress_gap_anchored[c] = 0;
       inject_next[c] = INJECT_NONE;
       inject_now[c] = INJECT_NONE;
       inject_bit_next[c] = 0;
