@@ -1820,7 +1820,7 @@ module lodestar_tb;
 
   // Phase 0 first, so the last true start has left the egress store (about 32 bytes) when the
   // second injected start arrives. The first must still wait there then, and must be gone
-  // before the next true start arrives, because the deframer holds two pending starts.
+  // before the next true start arrives, so the deframer never holds more than three pending starts.
   function automatic void phase_inject(int c, int step);
     int phase;
     case (channel_mode[c])
