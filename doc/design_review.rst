@@ -15,8 +15,10 @@ for every slot number, and row R2-7 while the overflow path was probed. Rows
 I-1 to I-8 were found by reading the flow and the whole sign-off run of the
 third route's second ECO against each other, and by the grid report. Rows
 I-12 to I-16 were found on the release 1.0 build and its sign-off run, and
-by the testbench work on mutation survivors, and I-17 to I-20 on release
-1.1's figures and the release 1.2 candidate.
+by the testbench work on mutation survivors, I-17 to I-20 on release
+1.1's figures and the release 1.2 candidate, and I-21 to I-25 by running
+cases from the interface specification and the plan against the RTL and by
+reading the test views.
 
 The same review found these parts of the plan sound: the line frame
 arithmetic (9,720 = 64 x 151 + 56), the data-byte rule and its accumulator,
@@ -332,7 +334,8 @@ when that run passes, and the result is kept in its run record.
      - The deframer and config_port compare the count with
        K = min(37, floor(P / 8)), so a slot with 38 or more packets is
        rejected.
-     - none: the testbench sends at most 37 packets, so no run covers it
+     - packets: a slot with a good overhead and count 38 is answered by
+       nothing and adds one to PACKET_ERRORS
    * - I-12
      - The tree builder leaves out the buffers of H-tree levels shorter than
        its buffer distance, so two tree roots drove 16 level-4 buffers
@@ -379,8 +382,9 @@ when that run passes, and the result is kept in its run record.
      - The listed weakness of three unpredicted starts in one store window
        loses the middle start, not the third as the specification said.
      - minor
-     - The specification and the README now say so. The RTL is frozen.
-     - mutant_survivors: the first draft of the workload step
+     - The deframer now queues every start of the bytes in the egress
+       store, three deep (I-23).
+     - workload: the phase injection step
    * - I-17
      - Release 1.1's clock tree took 4,156 buffers for 13,013 registers,
        3,851 of them buf_16, and 37.19 mW of the 90.30 mW at the workload;
@@ -429,3 +433,50 @@ when that run passes, and the result is kept in its run record.
        simultaneous switching analysis was made.
      - integration notes, Supplies: counts from the pad order view; no
        simulation
+   * - I-21
+     - An E1 or T1 channel compared CRC-4 or CRC-6 at a frame that began at
+       a misplaced mark, so an errored block with a stray mark on its last
+       frame raised a CRC event.
+     - minor
+     - The E1 and T1 compares leave out a frame that begins at a misplaced
+       mark, as the VC-12 compare did.
+     - framing: channels 10 (E1) and 11 (T1), C3 or C4 inverted and a
+       stray mark on the frame before the compare
+   * - I-22
+     - A channel in mode 0 counted uncorrectable overheads in its slot and
+       raised CHANNEL_ALARM bit 3.
+     - minor
+     - The deframer forms the overhead event and the alarm bit only for an
+       enabled channel, and the alarm reads 0 while the channel is off.
+     - overhead: channels 6 to 11 off, with two-bit errors, all-zero
+       overheads and Cn 65 in their slots
+   * - I-23
+     - Frame starts of bytes already in the egress store left without
+       tout_sync after a TRIB_RESET, a LINE_RESET or a return to hunt,
+       since the pacer marked them by a byte count that those events
+       cleared, and the deframer held two pending starts per channel.
+     - minor
+     - The deframer counts flen bytes from every start as it writes the
+       store and queues each start it writes, three deep per channel. The
+       pacer marks the first queued start. The queue is kept across a
+       tributary reset, a line gap and a mode change.
+     - reset_trib and reset_line: T1 on channels 8 to 47, every frame start
+       that leaves the store is marked
+   * - I-24
+     - A round whose tributary sync slot was missing lost all its bytes,
+       because trib_rx's slot count rested after slot NCH until the next
+       sync slot.
+     - minor
+     - The count wraps to slot 0 after slot NCH, and only the first sync
+       slot after a reset starts it.
+     - workload: one to three rounds at a time sent without their sync
+       slot, six times
+   * - I-25
+     - scan_en was held constant by case analysis in every view, so its
+       fall before the capture pulse and its hold at the scan flops and
+       clock gate test enables were never timed.
+     - minor
+     - The test views give scan_en the tester's input budget (1.0 to
+       10.0 ns against core_clk), the shift view holds it at 1 and the
+       capture view leaves it free.
+     - release_1_3: signoff slack and sdc in capture

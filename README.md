@@ -80,12 +80,16 @@ above the estimate.
 
 ## RTL freeze
 
-The RTL is frozen at commit d435bf0. A later RTL change needs a reason from
-a report, a review finding or a failing test, and its commit message gives
-it. The frozen outline, set by the floorplan stage from the synthesized
-area, is a die of 2,753 x 2,753 um (7.579 mm2) and a core of 1,991.52 x
-1,992.06 um with its lower left corner at (381.12, 381.78) um. The
-specification's Floorplan section records the same figures.
+The RTL was frozen at commit d435bf0 for releases 1.0 and 1.1. Five faults
+against the interface specification and the plan were then mended (design
+review rows I-21 to I-24 and I-11), each with a testbench check that fails
+on the frozen RTL and passes on the mended one (`runs/functional_fixes.rst`).
+A later RTL change needs a reason from a report, a review finding or a
+failing test, and its commit message gives it. The outline, set by the
+floorplan stage from the synthesized area of the frozen RTL, is kept: a
+die of 2,753 x 2,753 um (7.579 mm2) and a core of 1,991.52 x 1,992.06 um
+with its lower left corner at (381.12, 381.78) um. The specification's
+Floorplan section records the same figures.
 
 ## Targets and results
 
