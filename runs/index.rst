@@ -399,6 +399,9 @@ grid before the last ``final_placement`` rows had no strap to the four VDD
 pads (``flow_checks.rst``), which the timing at these stages does not
 depend on.
 
+``functional_fixes.rst`` records the testbench checks of the five faults
+mended after the RTL freeze, on the frozen and the mended RTL.
+
 The record Mutant survivors covers the survivors of the mutation check and
 the workload step added for one of them, and the record Mutant proofs the
 formal proofs started on them.
