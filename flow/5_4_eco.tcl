@@ -79,7 +79,7 @@ proc violating_drivers {} {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
     set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
-    if {$driver eq ""} continue
+    if {$driver eq "" || [string match pad_* [get_full_name $driver]]} continue
     dict set drivers [get_full_name $driver] $driver
   }
   return [dict values $drivers]
