@@ -20,7 +20,14 @@ Mutant  Draw     Change                                                         
 90      control  framer_monitor commit, ``~init_active`` stuck at 1               survives
 99      control  deframer row 20, ``start_push & ~first_valid`` stuck at 1        caught by workload
 105     control  state_init, a start loads init_address 2 instead of 0            survives
+101*    control  deframer row 36, ``~start_pop`` stuck at 0 in third_kept         survives
+110*    control  justification memory_men, ``init_active`` stuck at 0             survives
 ======  =======  ===============================================================  ==================
+
+The two rows marked * come from a later run of the check on the RTL with the
+three-entry start queue, and carry that run's numbers. The same run drew
+mutants 1, 5, 17, 27 and 90 again under their old numbers, and mutant 105 as
+103.
 
 A rerun of the check with the new bench reads:
 
@@ -129,6 +136,90 @@ so no check can be written from them that sees 2 cycles.
 These six are arguments from the RTL. We ran no formal proof on the chip,
 and sign-off's own proof left them undecided.
 
+Two survivors of the later run
+------------------------------
+
+Mutant 101 removes the hold term of the third entry in row 36's start queue,
+so third_valid stays set through an update only if that update is a push
+that finds the second entry kept. The queue's flops sit behind
+start_clock_gate, which opens only on a push, a pop or a start_drop, or on
+scan_en. A pop moves the third entry up in both designs and a start_drop
+clears all three. A push without a pop sets third_valid again whenever
+second_kept is set, and a push into a full queue replaces the third entry's
+address in both designs, which is the weakness the Lodestar-MAP
+specification lists for a fourth start. So the two designs differ only on a
+push with third_valid set and second_valid clear. That state is never
+reached, because the queue fills in order from reset. A new entry goes third
+only when the second is kept, and the third is kept only when the second is
+too. What is left is scan_en, which opens the gate on every core_clk edge,
+but the interface specification holds it at 0 in functional use, and in scan
+shift the flops take the chain instead of the queue logic. A channel with
+three starts in its store, as a T1 channel gets at a high egress fill,
+therefore keeps its marks as before.
+
+We checked this with a miter of the deframer and its mutant, built by the
+mutant proof scripts (``scripts/mutant_proofs``) for the mutant in row 36
+alone (``mutants/101.txt``). Besides the miter's own assertions that every
+output and every state bit of the two copies are equal, the body
+``start_queue_101.sv`` assumes reset and a low clk in the first step and
+scan_en at 0 throughout, and asserts that row 36's entries fill in order.
+``deframer_101.sby`` then proves it by k-induction (smtbmc yices, depth 4),
+on one core for the induction:
+
+::
+
+   SBY 21:35:28 [deframer_101] summary: Elapsed clock time [H:MM:SS (secs)]: 0:12:05 (725)
+   SBY 21:35:28 [deframer_101] summary: engine_0 (smtbmc yices) returned pass for basecase
+   SBY 21:35:28 [deframer_101] summary: engine_0 (smtbmc yices) returned pass for induction
+   SBY 21:35:28 [deframer_101] summary: successful proof by k-induction.
+   SBY 21:35:28 [deframer_101] DONE (PASS, rc=0)
+
+The same miter without the scan_en assumption does not close. The induction
+fails on row 36's third_valid, the bit that the mutant changes, after 208 s.
+The commands, from the top of the work tree, with BUILD an empty folder:
+
+::
+
+   python3 scripts/mutant_proofs/mutate.py scripts/mutant_proofs/mutants/101.txt --output BUILD/deframer_mutant.v
+   yosys -q -p "read_slang --top deframer -G NCH=48 scripts/mutant_proofs/formal_cells.v rtl/clock_gate.v \
+       rtl/crc8_byte.v rtl/overhead_check.v rtl/deframer.v; hierarchy -top deframer; proc; flatten; \
+       write_json BUILD/deframer.json"
+   python3 scripts/mutant_proofs/miter.py BUILD/deframer.json deframer --gate deframer_mutant \
+       --parameter NCH=48 --free row_index --free select_index --body start_queue_101.sv \
+       --output BUILD/deframer_miter.sv
+   cp scripts/mutant_proofs/formal_cells.v scripts/mutant_proofs/start_queue_101.sv \
+       scripts/mutant_proofs/deframer_101.sby BUILD
+   ln -s $PWD/rtl BUILD/rtl
+   cd BUILD && sby -f deframer_101.sby
+
+row_index and select_index, the loop variables of two always blocks, are
+never reset and are read only inside their loops, so they are left free, as
+in the proof of mutant 1.
+
+Mutant 110 leaves the justification state memory disabled during the
+initialization pass, so its words keep what they held before, MBIST
+patterns, a previous client's filter state or power-up contents. The
+Lodestar-MAP specification makes zero the start state of every state word,
+but it also says that a mode change and mode 0 clear both I and R, and the
+RTL writes the whole word as zero then, the refill flag included. Every
+initialization pass follows a reset of the core domain, by rst_n or by the
+MBIST hold, and that reset sets every channel's effective mode to off. The
+sweep is held off until the pass ends, and it visits every channel in each
+frame. At a channel's first visit after the pass, its requested mode is
+either off, or differs from the effective mode, which is a mode change. In
+both cases the count is 0, the phase is 0 because it must not exceed the
+count, the flush comes from the mode change and the store's flush request
+alone, and the word is written back as zero. The word read at that visit
+reaches nothing, so from the first sweep on the memory holds exactly what it
+would have held with the pass. Words 48 to 63 are never read, and MBIST
+writes every word before it reads it. Only in test_mode is the MBIST hold
+kept from resetting the core, and the interface specification holds
+test_mode at 0 in functional use.
+
+Each of the two mutations was also applied by hand to a copy of the RTL,
+mutant 101 in every row and mutant 110 as the memory_men input alone, and
+``tb/run.sh`` passed all twelve runs on both copies, as on the RTL itself.
+
 Bench time
 ----------
 
@@ -155,7 +246,10 @@ a time, added up to 83.5 s before (workload 8.4 s) and 105.6 s after
 What failed or went unchecked
 -----------------------------
 
-* Six survivors stay, with no test, for the reasons above.
+* Eight survivors stay, with no test, for the reasons above.
+* The argument for mutant 110 has no proof, and the proof for mutant 101
+  is not part of ``scripts/mutant_proofs/run.sh``.
 * The new step ran on the RTL only. Gate simulation on the synthesized and
   final netlists was not run, because this work tree had no netlist.
-* The arguments for the six survivors were not checked by a proof.
+* The arguments for the six survivors of the first run were not checked
+  by a proof.
