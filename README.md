@@ -154,7 +154,7 @@ kit under `$PDK_ROOT`.
 | `.ci/run` | the test command: runs `make ci` |
 | `make ci` | model self-test, `signoff run --only lock,design,bench,coverage,mutants`, the four-state check, the checks on bad inputs, the flow through placement, the floorplan and scan chain check and `signoff run --early` on the placed database |
 | `tb/run.sh [run ...]` | builds the testbench in Verilator and runs the twelve runs |
-| `scripts/mutant_proofs/run.sh DIR` | formal proofs that mutation survivors change no output, with SymbiYosys; only the deframer half of mutant 1 is proven, so it exits 1 (`--broken` runs a caught mutant through the same proof, which must fail). It runs at commit b4a6eb6: the deframer signals and lines that its mutants name are gone from the head's RTL, and it is in neither the build nor CI |
+| `scripts/mutant_proofs/run.sh DIR` | formal proofs that mutation survivors change no output, with SymbiYosys; only the deframer half of mutant 1 is proven, so it exits 1 (`--broken` runs a caught mutant through the same proof, which must fail). It runs at commit b4a6eb6: the deframer signals and lines that its mutants name are gone from the head's RTL, and it is in neither the build nor CI. The proof of the start-queue mutant 101 on the head's RTL (`deframer_101.sby`) is run by the commands in `runs/mutant_survivors.rst` |
 | `scripts/xcheck.sh` | four-state simulation of the RTL in Icarus: no output unknown after reset |
 | `make place` | synthesis, floorplan with pads and grid, placement, scan stitching and the scan enable and reset trees into `build/lodestar/` |
 | `make route` | clock trees (two levels from the placement, the tree builder's H-tree above), hold repair in functional and test mode, global and detailed route |
