@@ -141,7 +141,7 @@ the TAP passed with both SDF files (`runs/gate_sdf.rst`,
 | The twelve testbench runs take 63 to 127 s together, with the load of the machine | the workload runs sweep every channel over whole line frames | above the 40 s that sign-off advises for repeated runs, so gate simulation and mutation testing are slow |
 | The 2P SRAMs' B_MEN comes through the read/write collision compare | the enable is gated combinationally, about 1.8 ns of logic | it stays one of the longer SRAM input paths; the new SRAM pin buffers give it a driver at the pin |
 | The bench's mbist run fails in Verilator with the kit's cell models | Verilator turns the kit flop primitive's clock rows into blocking assignments, so the SRAM models sample the flops after the edge | the netlist BIST runs in Icarus with the kit's models and in Verilator with Liberty models instead |
-| Four mutants survive the full draw and two the control draw | in the full draw deframer first_address bit 6 on start_drop, line_tx_fifo storage, pacer_event_held and the core reset synchronizer's second stage, in the control draw framer_monitor commit and state_init init_address after MBIST. None of them changes what the specifications let a user see (argued from the RTL in the run record Mutant survivors), so no test can catch them. A formal proof so far covers only the deframer half of the first (run record Mutant proofs) | none at the pins, except that the state_init mutant shortens the pass after MBIST by 2 core cycles |
+| Four mutants survive the full draw and four the control draw | in the full draw deframer first_address bit 6 on start_drop, line_tx_fifo storage, pacer_event_held and the core reset synchronizer's second stage, in the control draw framer_monitor commit, the deframer start queue's third_kept hold term (mutant 101), state_init init_address after MBIST and the justification state memory's enable during initialization (mutant 110). None of them changes what the specifications let a user see (argued from the RTL in the run record Mutant survivors), so no test can catch them. Formal proofs cover the deframer half of the first and mutant 101 (run records Mutant proofs and Mutant survivors) | none at the pins, except that the state_init mutant shortens the pass after MBIST by 2 core cycles |
 
 ## Building and testing
 
@@ -172,6 +172,6 @@ the content of one of its inputs changes.
 The twelve testbench runs took 63 s together in the release 1.1 sign-off
 run (83 s in release 1.0's), above the 40 s that
 sign-off recommends for repeated runs in gate simulation and mutation
-testing. The mutation test catches 26 of the 30
-mutants drawn over all modules (the bar is 26) and 18 of the 20 drawn in
-control logic (the bar is 14).
+testing. In the CI run of commit 902ca17 the mutation test caught 26 of
+the 30 mutants drawn over all modules (the bar is 26) and 16 of the 20
+drawn in control logic (the bar is 14).
