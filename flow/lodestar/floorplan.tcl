@@ -17,10 +17,10 @@ foreach inst [$block getInsts] {
 }
 set free_share [expr {1.0 - $keepout_fraction ** 2}]
 set core_side [expr {sqrt(($cell_area + $macro_area) / ($start_utilization * $free_share))}]
-set core_width [snap $core_side $site_width]
-set core_height [snap $core_side $row_height]
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+lassign $frozen_core core_width core_height
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (frozen), %.2f x %.2f um at %.0f%%" \
+  $cell_area $macro_area $core_width $core_height [snap $core_side $site_width] \
+  [snap $core_side $row_height] [expr {100 * $start_utilization}]]
 
 # Pad order
 
@@ -53,6 +53,7 @@ foreach side {north east south west} {
 set pad_limited [expr {$longest_row * $pad_width + 2 * ($io_offset + $pad_length) + 40.0}]
 set core_limited [expr {max($core_width, $core_height) + 2 * ($io_offset + $pad_length + $ring_channel)}]
 set die_side [snap [expr {max($pad_limited, $core_limited)}] 1.0]
+if {$die_side != $frozen_die} { error "die of $die_side um, not the frozen $frozen_die um" }
 set core_x0 [snap [expr {($die_side - $core_width) / 2}] $site_width]
 set core_y0 [snap [expr {($die_side - $core_height) / 2}] $row_height]
 initialize_floorplan -site $site -die_area [list 0 0 $die_side $die_side] \

@@ -72,6 +72,11 @@ set flow_mode func
 # Floorplan
 set start_utilization 0.52
 set keepout_fraction 0.2
+
+# The outline was set from the synthesis of the RTL frozen at commit
+# d435bf0 and stays frozen through later RTL changes.
+set frozen_core {1991.52 1992.06}
+set frozen_die 2753.0
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
