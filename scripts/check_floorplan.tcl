@@ -73,12 +73,22 @@ if {$ko_x1 != $core_x1 || $ko_y1 != $core_y1 || $ko_x1 - $ko_x0 != $ko_y1 - $ko_
 if {abs($keepout_side - $target_keepout_fraction * $core_width) > $row_height} {
   fault [format "keep-out side %.2f um is not a fifth of the core width" $keepout_side]
 }
+# The core was sized for the target at the first synthesis, of the RTL
+# frozen at d435bf0 (1,175,766 um2 of cells and 803,556 um2 of macros), and
+# the outline stays frozen through later RTL changes, whose utilization is
+# reported.
 set free_area [expr {$core_width * $core_height - $keepout_side ** 2}]
+set first_utilization [expr {(1175766.0 + 803556.0) / $free_area}]
+if {abs($first_utilization - $target_utilization) > $utilization_tolerance} {
+  fault [format "utilization %.3f at the first synthesis, target %.2f" $first_utilization $target_utilization]
+}
+lassign $frozen_core frozen_width frozen_height
+if {abs($core_width - $frozen_width) > 0.001 || abs($core_height - $frozen_height) > 0.001} {
+  fault [format "core %.2f x %.2f um, not the frozen %.2f x %.2f um" $core_width $core_height \
+    $frozen_width $frozen_height]
+}
 set start_area [expr {[property Double start_cell_area_um2] + [property Double start_macro_area_um2]}]
 set utilization [expr {$start_area / $free_area}]
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-  fault [format "start utilization %.3f, target %.2f" $utilization $target_utilization]
-}
 
 # Keep-out contents
 foreach row [$block getRows] {
@@ -291,8 +301,8 @@ foreach net [$block getNets] {
   }
 }
 
-puts [format "core %.2f x %.2f um, keep-out %.2f um, start utilization %.3f, %d pads, %d macros" \
-  $core_width $core_height $keepout_side $utilization $pads $macros]
+puts [format "core %.2f x %.2f um, keep-out %.2f um, start utilization %.3f (%.3f at the first synthesis), %d pads, %d macros" \
+  $core_width $core_height $keepout_side $utilization $first_utilization $pads $macros]
 puts "scan chains: [join $lengths {, }] flops, [dict size $scan_flops] scan flops"
 
 if {[llength $faults]} {
