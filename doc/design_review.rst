@@ -397,22 +397,21 @@ when that run passes, and the result is kept in its run record.
        buf_8 over the free leaves, and the tree builder's H-tree above,
        without dummy loads; the test clock muxes' core_clk inputs are hung
        by arrival.
-     - release_1_2 candidate: 2,722 clock buffers, clock-tree power
-       23.32 mW and 75.44 mW in all at the workload, clock-pin slew
-       73.5 ps at worst; open: tdo's port register skew 1.336 ns
-       (over 1.2 ns) and 98 gate-copy SCE pins over the slew limit
+     - release_1_3: 2,907 clock buffers, signoff clocks and electrical
+       pass (the gate copies' enable nets repaired at the tree stage, tdo's
+       clock inverter at level 1); open: make clock-spread, whose latest
+       SRAM pin comes after the register mean
    * - I-18
      - Release 1.1's setup margin was 27 ps. On the release 1.2 candidate
        the 50 worst setup paths at slow are deframer internal (28),
        justification to positioner (12), justification internal (4) and
        six others, 23 cells long of which 10 are buffers.
      - minor
-     - Open. The paths were grouped by unit and cause on the release 1.2
-       candidate; one trial kept the justification registers in a region
-       beside their state memory and was not kept.
-     - release_1_2 candidate: setup -0.306 ns at slow (justification
-       sample_channel[2] to filter_fill[6]); the region trial -2.850 ns at
-       placement
+     - Open. Slew is held to 1.2 ns through the ECO and the repair margin
+       is 0.2 ns; a region for the justification registers and fanout
+       trees by place for the select nets were tried and not kept.
+     - release_1_3: setup +0.046 ns at slow, against the goal of 0.15 ns
+       (deframer write_address_6 to word0_5)
    * - I-19
      - 18,589 of release 1.1's 77,570 placed cells were buffers outside
        the clock trees; repair_design built the 13,700-load scan enable

@@ -712,8 +712,9 @@ RTL freeze and outline
 The RTL is frozen at commit d435bf0. From then on an RTL change needs a
 reason from a report, a review finding or a failing test, and the commit
 gives it. The synthesis of that RTL has 1,175,766 um2 of cells and the
-macros take 803,556 um2, so the floorplan stage sets the outline below. The
-core, not the pad row, sets the die.
+macros take 803,556 um2, so the floorplan stage set the outline below. The
+core, not the pad row, sets the die. The outline stays fixed through later
+RTL changes, and the floorplan stage stops on any other die.
 
 =========  =====================  ==========================
 Outline    Lower left (um)        Size (um)
@@ -845,7 +846,7 @@ effect on a user of the chip.
        fourth start into a 64-byte store.
    * - The TAP has no boundary-scan register.
      - Board interconnect cannot be tested through JTAG.
-   * - The twelve testbench runs take 90 to 127 s together.
+   * - The twelve testbench runs take 95 to 185 s together.
      - Gate simulation and mutation testing are slower than the 40 s that
        sign-off advises.
 

@@ -384,6 +384,14 @@ corners. Ideal clocks before the clock tree, propagated after it.
      - 0
      - 0 router violations after 5 passes; DRC and LVS not read
      - 1,453,363
+   * - ``release_1_3``, make signoff from a clean checkout
+     - GDS and the whole sign-off run (SIGNOFF FAIL: die area and setup
+       goals, IR drop not run)
+     - +0.046 / 0
+     - +0.045
+     - 0
+     - 0 router violations after 8 passes; LVS passes, DRC not ended at writing
+     - 1,587,175
 
 From ``rc_correlation`` on, every figure is at sign-off's corner RC
 (capacitance times 1.12 at slow and 0.88 at fast); the rows above it are at

@@ -7,7 +7,7 @@ of the line frame, with the number of client bytes per container chosen from
 the fill of the channel's elastic store. The chip is one flat level in IHP
 SG13G2 with a 75-pad ring, eight SRAM macros and a core clock of 116.64 MHz.
 
-<img src="runs/release_1_1.png" width="320" alt="Routed design, release 1.1">
+<img src="runs/release_1_3.png" width="320" alt="Routed design, release 1.3">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -17,31 +17,30 @@ recorded in [runs/](runs/index.rst).
 
 ## Status
 
-**Release 1.1** is the design that `make signoff` built from a clean
-checkout of commit 815eb85 (RTL d435bf0), recorded in
-`runs/release_1_1.rst`. The design is **not signed off**: the whole
-`signoff run` says SIGNOFF OPEN, and the only open item is routing's
-top-layer item, a tool item (below). 27 checks pass, among them DRC, LVS,
-antennas, IR drop, slack in every mode and corner (setup +0.027 ns at
-slow, hold +0.029 ns at fast), clocks (worst clock-pin slew 103.6 ps at
-typical), electrical (worst fanout 7, no slew or capacitance miss),
-equivalence, the RTL proof, gate simulation and the bench.
+**Release 1.3** is the first layout of the RTL with the five functional
+fixes (design review rows I-11 and I-21 to I-24) and of the test views that
+time scan_en (I-25). `make signoff` built it from a clean checkout
+(`runs/release_1_3.rst`). Its sign-off run passes slack in every mode and
+corner, clocks, electrical, antennas, LVS, equivalence, gate simulation
+and the bench, but it is **not signed off**: by its figures it misses the
+die area and setup goals, and the IR drop check could not run (below). The
+run's DRC, goals and record checks had not ended when this status was
+written, and `runs/signoff.csv` still holds release 1.1's figures.
 
-The rebuild from an empty build folder to GDS took 1 h 40 min at 8
-threads, and the sign-off run 1 h 5 min. The whole `make signoff`, with
-the hand-off views and the project's own checks, took 3 h 13 min and
-ended with 16 of 16 steps passed: scan shift on every chain, BIST on the
-netlist, current density, grid report, clock report and clock spread,
-utilization, signal layers, flow and sign-off timing side by side (40 of
-40 endpoints equal), and the four-state check.
+The floorplan stage sized the core from the synthesized cell area, and the
+mended RTL's start queue added about 4,200 cells, so release 1.3's die grew
+to 2,802 um against the frozen 2,753 um. That misses the die area goal of
+the sign-off limits, and it moved the supply pads off the source points of
+the IR drop check, which therefore could not run. The flow at the head of
+main (commit ca5cef2) keeps the frozen outline and stops on any other die;
+at that commit the floorplan and grid give the frozen core and die, and the
+supply straps lie on the source points again. A new layout run of the head
+is needed before the design can be signed off.
 
-Against release 1.0 (`runs/release_1_0.rst`), the tree stage now holds
-every clock net to a fanout of 8 and repairs clock-pin slew at its driver
-on global-route parasitics, and the ECO buffers any net that it routes
-again over 70% of its driver's load limit (`runs/sixth_flow.rst`). That
-closed the clocks and electrical misses of release 1.0. The setup margin
-is small: the worst path, in the justification unit, crosses the core
-twice.
+Release 1.1 (`runs/release_1_1.rst`, commit f74033b to rebuild) is the last
+layout with the frozen outline that passed every check but the tool item.
+It carries the five faults that the head's RTL mends
+(`runs/functional_fixes.rst`).
 
 Sign-off's routing check counts the chip's ports against Metal5 and fails
 on any padded layout, since the kit puts the bond pads on TopMetal2. The
@@ -49,27 +48,8 @@ project's own check, `make signal-layers` (`scripts/signal_layers.tcl`),
 stands in for it: it passes when every signal and clock net's wires and
 vias lie on Metal1 to Metal5 and the only signal shapes above Metal5 are
 the pads' own pins, and `make check-cases` shows it failing on a wire on
-TopMetal1. On release 1.1 it passed with 77,035 routed nets and 65 port
-pins, each on its own bond pad. Sign-off 1.6d was tried again on this
-item and still counts the bond pads.
-
-**The flow at the head of main is not release 1.1's.** It builds the two
-lowest clock-tree levels from the placement (leaf groups of 8 registers,
-a copy of each clock gate beside every three of its leaf buffers, and the
-tree builder's H-tree above them), builds the scan enable and reset trees
-by place, and repairs slew to 1.2 ns at placement
-(`flow/lodestar/clock.tcl`, `flow/lodestar/fanout.tcl`). A `make signoff`
-of commit ad5377e with this flow, the release 1.2 candidate
-(`runs/release_1_2.rst`), reached 2,722 clock buffers against 4,156,
-23.32 mW of clock-tree power against 37.19 mW, 75.44 mW in all against
-90.30 mW and 14,135 buffers outside the clock trees against 18,589, but
-**misses setup by 0.306 ns** at slow in func and mbist, and fails one
-clocks item (tdo's port register skew, 1.336 ns against 1.2 ns) and the
-slew of 98 gate-copy scan enable pins. It is not a release, its misses
-stand in `signoff/pending`, and release 1.1 stays the design of record:
-rebuild it at commit f74033b. The whole sign-off run of that candidate had
-not ended when its record was written, so its DRC, LVS, antenna, IR drop
-and record figures are not in it.
+TopMetal1. Sign-off 1.6d was tried again on release 1.3 and still counts
+the bond pads (65 nets above Metal5, every one a bond pad).
 
 The channel count was set from the first synthesis, as the specification
 asks. At 63 channels the netlist synthesized to about 56,000 logic cells and
@@ -93,41 +73,38 @@ Floorplan section records the same figures.
 
 ## Targets and results
 
-Release 1.1 (`runs/release_1_1.rst`, commit 815eb85, RTL d435bf0), slow
-corner (1.08 V, 125 C) with 5% derates unless a row says otherwise.
+Release 1.3 (`runs/release_1_3.rst`, commit 5c86083), slow corner (1.08 V,
+125 C) with 5% derates unless a row says otherwise. Rows that release 1.3
+did not measure give release 1.1's figure (`runs/release_1_1.rst`) and say so.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.573 ns | setup WNS +0.027 ns in func and mbist at slow (+2.510 ns in shift and capture), hold +0.029 ns at fast; all 84 slack items pass | signoff slack |
+| Core clock | 8.573 ns | setup WNS +0.046 ns in func and mbist at slow (+1.622 ns in shift and capture, with scan_en timed), hold +0.045 ns at fast; all 84 slack items pass | signoff slack |
+| Setup and hold goals | +0.15 ns and +0.03 ns | setup missed (+0.046 ns after four attempts, listed in `signoff/pending`), hold met | signoff goals, `runs/release_1_3.rst` |
 | Setup uncertainty | 0.26 ns | applied in every mode; signoff sdc passes | signoff sdc |
-| Hold uncertainty | 50 ps | applied; hold passes in every mode and corner, worst +0.029 ns at fast | signoff slack |
-| Line receive input delay | 5.8 ns | constrained from the clock pin; signoff sdc and slack pass on every lrx port | signoff sdc, slack |
-| Line transmit output delay | 5.1 ns | constrained against the forwarded ltx_clk; slack passes | signoff sdc, slack |
-| Tributary input and output delay | 24 ns and 26 ns | constrained from the clock pin; sdc and slack pass | signoff sdc, slack |
-| Clock-pin slew | 150 ps at typical | 0 of 13,013 pins over, worst 103.6 ps | signoff clocks |
-| Port register skew | signoff's clocks bar | passes in every mode and corner, worst 0.449 ns against 1.2 ns (tck ports, slow) | signoff clocks |
-| Clock spread, core_clk | within 0.5 ns of the mean at slow, insertion at most 3.0 ns | func 2.006 to 2.768 ns (mean 2.367), shift and capture from 1.920 ns (0.436 ns under the mean); SRAM pins 1.880 to 2.086 ns, ahead of the mean | `make clock-report clock-spread` on the routed extraction |
-| Fanout, slew and capacitance | Liberty's limits | every item passes at every corner, worst fanout 7 | signoff electrical |
-| Full rate, both directions | 100% | full_rate_pct 100.0; the twelve runs also pass in gate simulation of the final netlist | signoff bench and gatesim |
-| Line and branch coverage | 90% | 98.1% of lines, 96.0% of branches | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30 and 18 of 20 | signoff mutants; `runs/mutant_survivors.rst` |
-| Scan | 8 chains | 8 chains of 1,625 to 1,627 flops (13,012 scan flops and one lockup latch); shift of the final netlist passes on every chain in Verilator | `make scan-shift` |
-| Memory BIST on the netlist | every SRAM, both 2P ports | status 001 through the TAP in Icarus with the kit's cell models, and the bench's mbist run in Verilator with Liberty models; with one 2P port B held at zero only that engine fails | `make mbist-gate mbist-gate-icarus mbist-gate-broken` |
-| Power at the workload | (reported) | 90.30 mW at typical in func (clock tree 37.19, pads 14.81, SRAMs 1.23, leakage 0.03 mW); glitch power left out | signoff power |
-| Static IR drop per rail | 1.6% at workload power, 2% at 1.25 times | 0.330% on VDD and 0.360% on VSS at the workload power; 0.412% and 0.450% at 1.25 times, worst at the core centre | signoff ir, `make grid-report` |
-| Supply pad currents | the four sides share the load | VDD pads 20.0 to 28.4%, VSS pads 16.7 to 32.3% of the rail's current | `make grid-report` |
-| Current density | 70% of the DC limit | at 1.25 times the workload current, worst strap a Metal1 rail at 53.2% of the DC limit (VSS), worst via TopVia1 at 5.0%, worst pad strap TopMetal2 at 9.8% | `make current-density grid-report` |
-| Flow and sign-off timing | within 30 ps | the flow's 20 worst setup and 20 worst hold endpoints equal sign-off's to 0.000 ns | `make correlation` |
-| DRC and LVS | clean | both pass: LVS 27 items; DRC no counted marker (866 Pad.fR markers inside the kit's bond pad and I/O cells, not counted) | signoff drc, lvs |
+| Hold uncertainty | 50 ps | applied; hold passes in every mode and corner, worst +0.045 ns at fast | signoff slack |
+| Line, tributary and test port budgets | interface table | constrained from the clock pin, scan_en included in the test views; sdc and slack pass | signoff sdc, slack |
+| Clock-pin slew and port register skew | 150 ps at typical, signoff's clocks bar | all 32 clocks items pass | signoff clocks |
+| Clock spread, core_clk | within 0.5 ns of the mean at slow, insertion at most 3.0 ns, SRAM pins ahead of the mean | missed: func 2.160 to 2.973 ns (mean 2.493) with the latest SRAM pin at 2.529 ns; shift and capture up to 3.279 ns (0.768 ns over the mean) | `scripts/clock_report.tcl` on sign-off's extraction, `scripts/clock_spread.py` |
+| Fanout, slew and capacitance | Liberty's limits | all 37 electrical items pass | signoff electrical |
+| Full rate, both directions | 100% | 100; the twelve runs also pass in gate simulation of the final netlist | signoff bench and gatesim |
+| Line and branch coverage | 90% | 99.2% of lines, 98.2% of branches (CI run of commit 902ca17) | signoff coverage |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30 and 16 of 20 | signoff mutants; `runs/mutant_survivors.rst` |
+| Scan | 8 chains | shift of the final netlist passes on every chain in Verilator | `make scan-shift` |
+| Power at the workload | 81 mW | 78.63 mW at typical in func (sum of sign-off's instance power); glitch power left out | signoff power |
+| Die area | 7,579,009 um2 | missed: 7,851,204 um2 (2,802 um die); the head's flow keeps the frozen 2,753 um die | signoff goals |
+| Static IR drop per rail | 1.6% at workload power | not run on release 1.3 (source points off the moved pads); release 1.1: 0.330% on VDD and 0.360% on VSS | signoff ir |
+| Current density | 70% of the DC limit | not run on release 1.3; release 1.1: worst Metal1 rail at 53.2% at 1.25 times the workload current | `make current-density grid-report` |
+| Flow and sign-off timing | within 30 ps | not run on release 1.3; release 1.1: 40 of 40 endpoints equal | `make correlation` |
+| DRC and LVS | clean | LVS passes (27 items); DRC had not ended when this was written (release 1.1: pass) | signoff drc, lvs |
 | Antennas | ratio 200 | no net over the ratio | signoff antenna |
-| Router violations | 0 | 0 after 6 passes of detailed route (25 min), 0 after the ECO's route and antenna rounds | `runs/release_1_1.rst` |
-| Placed cells | 32,000 (estimate) | 70,454 at placement, 77,570 at the end (22,745 buffers, 4,156 of them in clock trees), 1,631,719 um2; utilization 61.38% | signoff placement, `make utilization` |
-| Rebuild time | `make signoff` within 5.5 h | GDS 1 h 40 min from an empty build folder at 8 threads, sign-off run 1 h 5 min, `make signoff` 3 h 13 min | `runs/release_1_1.rst` |
+| Router violations | 0 | 0 after 8 passes of detailed route (45 min), 0 after the ECO's route and antenna rounds | `runs/release_1_3.rst` |
+| Placed cells | 32,000 (estimate) | 70,538 at placement, 76,420 at the end (18,948 buffers, 2,907 of them in clock trees), 1,587,175 um2; utilization 59.88% | signoff placement, `scripts/utilization.tcl` |
+| Rebuild time | `make signoff` within 5.5 h | GDS 2 h 56 min from an empty build folder at 10 threads on a loaded machine, sign-off run over 80 min and not ended at writing | `runs/release_1_3.rst` |
 
 The SDF simulations of the netlist (`make gate-sdf-slow gate-sdf-fast`)
-last ran on release 1.0, where scan shift on all 8 chains and BIST through
-the TAP passed with both SDF files (`runs/gate_sdf.rst`,
-`runs/release_1_0.rst`). They were not run on release 1.1.
+last ran on release 1.0 (`runs/gate_sdf.rst`, `runs/release_1_0.rst`).
+They were not run on releases 1.1 and 1.3.
 
 ## Known weaknesses
 
@@ -136,9 +113,9 @@ the TAP passed with both SDF files (`runs/gate_sdf.rst`,
 | DROPPED_BYTES leaves out bytes that trib_rx drops at a full input FIFO | the counter counts the bytes popped while the state memories initialize, and trib_rx holds back its push while the FIFO is full, so a byte that arrives then is lost without a count | a tributary bus that runs faster than the core drains it loses bytes that no register counts; the store alarms still show the channel's trouble |
 | The deframer loses a fourth client frame start within one store window | it holds three pending starts per channel, and a fourth replaces the third | that frame start is not marked on the tributary bus, and the channel realigns at the next valid phase; only phases off the count bring a fourth start into a 64-byte store |
 | The TAP has no boundary-scan register | the plan gives the TAP IDCODE and the BIST and scan controls only | board interconnect cannot be tested through JTAG (no EXTEST or SAMPLE) |
-| The flow at the head of main misses setup (release 1.2 candidate, -0.306 ns at slow) and two other sign-off items | the placement's slew limit of 1.2 ns let small gates drive long wires, which the route made longer; the tree stage does not repair the gate copies' scan enable nets; tdo's clock inverter hangs one level too deep (`runs/release_1_2.rst`) | a rebuild from the head of main is not signable; release 1.1 at commit f74033b is |
-| Setup margin is 27 ps at slow | the worst path, justification sample_channel[0] to filter_fill[6], fans out through three buffer levels and crosses the core twice, since the unit's cells are spread over most of its width | none at the rated corner; a later change to placement or routing can take the margin away, and keeping the unit's cells together has not been tried |
-| The twelve testbench runs take 63 to 127 s together, with the load of the machine | the workload runs sweep every channel over whole line frames | above the 40 s that sign-off advises for repeated runs, so gate simulation and mutation testing are slow |
+| Setup margin is 46 ps at slow, under the goal of 150 ps | the deframer's and justification's select nets fan out over half the core, and the registers under the latest gate-copy leaves are clocked up to 0.5 ns after the mean (`runs/release_1_3.rst`) | none at the rated corner; a later change to placement or routing can take the margin away |
+| Release 1.3's die is 2,802 um, over the frozen 2,753 um | its floorplan sized the core from the mended RTL's synthesis; the head's flow keeps the frozen outline | release 1.3 misses the die area goal and its IR drop was not checked; a layout of the head is needed |
+| The twelve testbench runs take 95 to 185 s together, with the load of the machine | the workload runs sweep every channel over whole line frames | above the 40 s that sign-off advises for repeated runs, so gate simulation and mutation testing are slow |
 | The 2P SRAMs' B_MEN comes through the read/write collision compare | the enable is gated combinationally, about 1.8 ns of logic | it stays one of the longer SRAM input paths; the new SRAM pin buffers give it a driver at the pin |
 | The bench's mbist run fails in Verilator with the kit's cell models | Verilator turns the kit flop primitive's clock rows into blocking assignments, so the SRAM models sample the flops after the edge | the netlist BIST runs in Icarus with the kit's models and in Verilator with Liberty models instead |
 | Four mutants survive the full draw and four the control draw | in the full draw deframer first_address bit 6 on start_drop, line_tx_fifo storage, pacer_event_held and the core reset synchronizer's second stage, in the control draw framer_monitor commit, the deframer start queue's third_kept hold term (mutant 101), state_init init_address after MBIST and the justification state memory's enable during initialization (mutant 110). None of them changes what the specifications let a user see (argued from the RTL in the run record Mutant survivors), so no test can catch them. Formal proofs cover the deframer half of the first and mutant 101 (run records Mutant proofs and Mutant survivors) | none at the pins, except that the state_init mutant shortens the pass after MBIST by 2 core cycles |
@@ -169,8 +146,8 @@ kit under `$PDK_ROOT`.
 Each flow stage saves a database in `build/lodestar/` and is redone only when
 the content of one of its inputs changes.
 
-The twelve testbench runs took 63 s together in the release 1.1 sign-off
-run (83 s in release 1.0's), above the 40 s that
+The twelve testbench runs took 185 s together in the release 1.3 sign-off
+run, on a loaded machine (63 s in release 1.1's), above the 40 s that
 sign-off recommends for repeated runs in gate simulation and mutation
 testing. In the CI run of commit 902ca17 the mutation test caught 26 of
 the 30 mutants drawn over all modules (the bar is 26) and 16 of the 20
