@@ -31,10 +31,10 @@ The floorplan stage sized the core from the synthesized cell area, and the
 mended RTL's start queue added about 4,200 cells, so release 1.3's die grew
 to 2,802 um against the frozen 2,753 um. That misses the die area goal of
 the sign-off limits, and it moved the supply pads off the source points of
-the IR drop check, which therefore could not run. The flow at the head of
-main (commit ca5cef2) keeps the frozen outline and stops on any other die;
-at that commit the floorplan and grid give the frozen core and die, and the
-supply straps lie on the source points again. A new layout run of the head
+the IR drop check, which therefore could not run. Since commit ca5cef2 the
+flow keeps the frozen outline and stops on any other die, and the floorplan
+check in CI holds the core to it; the floorplan and grid of the head give
+the frozen core and die, with the supply straps on the source points again. A new layout run of the head
 is needed before the design can be signed off.
 
 Release 1.1 (`runs/release_1_1.rst`, commit f74033b to rebuild) is the last
