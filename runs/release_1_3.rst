@@ -188,6 +188,9 @@ clock spread                           FAIL in all four modes: the latest SRAM p
 hand-off views (``make handoff``)      pass
 scan shift (``make scan-shift``)       pass on every chain, and ``make scan-shift-broken`` fails
                                        as it must
+BIST on the netlist                    ``make mbist-gate`` (the bench's mbist run, Liberty models,
+                                       Verilator) and ``make mbist-gate-icarus`` (status 001
+                                       through the TAP after 91.4 us) pass
 =====================================  ==========================================================
 
 The clock report here read sign-off's slow extraction

@@ -91,6 +91,7 @@ did not measure give release 1.1's figure (`runs/release_1_1.rst`) and say so.
 | Line and branch coverage | 90% | 99.2% of lines, 98.2% of branches (CI run of commit 902ca17) | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30 and 16 of 20 | signoff mutants; `runs/mutant_survivors.rst` |
 | Scan | 8 chains | shift of the final netlist passes on every chain in Verilator | `make scan-shift` |
+| Memory BIST on the netlist | every SRAM | the bench's mbist run in Verilator with Liberty models, and status 001 through the TAP in Icarus with the kit's cell models | `make mbist-gate mbist-gate-icarus` |
 | Power at the workload | 81 mW | 78.63 mW at typical in func (sum of sign-off's instance power); glitch power left out | signoff power |
 | Die area | 7,579,009 um2 | missed: 7,851,204 um2 (2,802 um die); the head's flow keeps the frozen 2,753 um die | signoff goals |
 | Static IR drop per rail | 1.6% at workload power | not run on release 1.3 (source points off the moved pads); release 1.1: 0.330% on VDD and 0.360% on VSS | signoff ir |
