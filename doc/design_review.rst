@@ -459,8 +459,10 @@ when that run passes, and the result is kept in its run record.
        store and queues each start it writes, three deep per channel. The
        pacer marks the first queued start. The queue is kept across a
        tributary reset, a line gap and a mode change.
-     - reset_trib and reset_line: T1 on channels 8 to 47, every frame start
-       that leaves the store is marked
+     - reset_trib and reset_line: E1, T1 and VC-12 on channels 8 to 47,
+       with starts named by a phase and counted from one. Every stored
+       start that leaves after TRIB_RESET, LINE_RESET or a return to hunt
+       is marked
    * - I-24
      - A round whose tributary sync slot was missing lost all its bytes,
        because trib_rx's slot count rested after slot NCH until the next

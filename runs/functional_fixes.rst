@@ -104,11 +104,140 @@ commit f1534cf and 94,132 in release 1.3's synthesis (Yosys statistics,
 buffers included; 55,431 without them). Each channel row gains a byte count
 to the next start, a named start and a third queue entry.
 
+Fault 3 on E1 and VC-12 and across a return to hunt
+---------------------------------------------------
+
+The first check of fault 3 used T1 channels only. In reset_trib and
+reset_line, channels 8 to 47 now carry E1, T1 and VC-12 in turn at the
+nominal rate. The VC-12 clients start 10 bytes apart in their frame, so
+some VC-12 start is in the egress store at any moment. In the frames before
+each event, every other group of three channels (9 to 11, 15 to 17 and so
+on) receives phase 0 in good overheads, so its stored starts are counted on
+from the last named start instead of being named by a phase. We use phase 0
+rather than an uncorrectable overhead because the deframer keeps the
+previous Cn for the latter. The E1 channels alternate between Cn 32 and 33,
+so it would then write stuff bytes, and a run of zeros on tout hides the
+bytes that a reset loses. reset_line now ends with a return to hunt. Three
+receive frames go out without lrx_sof, the deframer drops the third
+(DROPPED_WORDS must read 9,719 or 9,720) and aligns on the next. Marks of
+the bytes written before the gap are checked as after LINE_RESET, and marks
+of later bytes from the first byte that a received phase names.
+
+After each event the bench counts, per mode, the stored starts that leave
+tout after it, split into named and counted ones. A mode with none of
+either kind fails the run, so the check cannot pass by seeing nothing. That
+count failed twice while the bench was written: with the VC-12 clients in
+step, no VC-12 start was in the store at either reset, and with faults
+limited to containers whose Cn did not change, no counted VC-12 start
+was sent after the line gap.
+
+The runs below used the testbench and model of this change on two RTL
+trees: commit f1534cf (every mend but the start queue) and the head's RTL
+(the queue of commit b6a485a). Each run stops at its 20th error, so
+reset_line on f1534cf stops before its return to hunt. The lines per event
+and mode come from a second run of the same binary with
+``+error_limit=100000``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 56 20
+
+   * - Event (run)
+     - Mode
+     - First error on f1534cf (errors in the event)
+     - Head: named and counted starts sent, all marked
+   * - TRIB_RESET (reset_trib)
+     - E1
+     - ``ERROR egress channel 9 (E1): no tout_sync on byte 384, which starts a client frame`` (14)
+     - 6 and 7
+   * -
+     - T1
+     - ``ERROR egress channel 10 (T1): no tout_sync on byte 300, which starts a client frame`` (25)
+     - 6 and 7
+   * -
+     - VC-12
+     - ``ERROR egress channel 41 (VC-12): no tout_sync on byte 430, which starts a client frame`` (3)
+     - 1 and 2
+   * - LINE_RESET (reset_line)
+     - E1
+     - ``ERROR egress channel 15 (E1): no tout_sync on byte 422, which starts a client frame`` (10)
+     - 6 and 7
+   * -
+     - T1
+     - ``ERROR egress channel 13 (T1): no tout_sync on byte 330, which starts a client frame`` (12)
+     - 6 and 7
+   * -
+     - VC-12
+     - ``ERROR egress channel 17 (VC-12): no tout_sync on byte 481, which starts a client frame`` (1)
+     - 2 and 1
+   * - return to hunt (reset_line)
+     - E1
+     - ``ERROR egress channel 33 (E1): no tout_sync on byte 645, which starts a client frame`` (9)
+     - 6 and 7
+   * -
+     - T1
+     - ``ERROR egress channel 28 (T1): no tout_sync on byte 504, which starts a client frame`` (7)
+     - 6 and 7
+   * -
+     - VC-12
+     - ``ERROR egress channel 17 (VC-12): no tout_sync on byte 761, which starts a client frame`` (1)
+     - 1 and 1
+
+On f1534cf the VC-12 errors, and the E1 errors at TRIB_RESET, come only
+from the channels with phase 0, so without the faults those checks pass on
+it. That RTL queued a start named by a phase unless the byte count from the
+newest queued start predicted it. A VC-12 frame is longer than the store,
+so every named VC-12 start was queued and kept. The first error lines of the
+standard runs on f1534cf are the E1 lines above for reset_trib (channel 9,
+byte 384) and reset_line (channel 15, byte 422). The other ten runs pass on
+it, and the twelve took 113.9 s. On the head's RTL all twelve pass.
+
+A probe on the head's RTL withheld lrx_sof from only two frames. The
+deframer then stays aligned, and reset_line fails with ``ERROR register
+0008 reads 0, expected 9719 to 9720``, so the gap step cannot pass
+without a hunt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run on the head's RTL
+     - Simulated before
+     - Simulated after
+     - Wall time before
+     - Wall time after
+   * - reset_line
+     - 2,757.6 us
+     - 3,757.7 us
+     - 14.5 s
+     - 19.0 s
+   * - reset_trib
+     - 3,253.5 us
+     - 3,253.5 us
+     - 22.5 s
+     - 15.0 s
+   * - all twelve
+     -
+     -
+     - 130.0 s
+     - 127.0 s
+
+The before and after runs were made one after the other at a load average
+of about 10, and the wall times of single runs moved by up to 7.5 s
+between them. The simulated time is the steadier figure. The return to hunt adds
+1.0 ms to reset_line, about 5 s at the bench's usual speed of about
+200 us/s.
+
 Not checked
 -----------
 
-The return to hunt after three frames without lrx_sof, and fault 3 on E1
-and VC-12 channels, have no check of their own in the testbench; only T1
-after TRIB_RESET and LINE_RESET is checked. The proofs of
+The underrun run's return to hunt, after the core clock stops, has no mark
+check. While the deframer is out of step it writes bytes from the wrong
+words, so the starts of the bytes in the store when it hunts cannot be
+predicted. The return to hunt is checked in reset_line instead, where the
+bytes before the gap are whole. Marks of bytes written after a gap and
+before the next named start are not checked, because the bench takes the
+gap from the end of the frame that carries the response, and bytes written
+between that and the pulse may carry counted marks. The timeout of the wait
+for checked marks before the gap has not been seen to fail. The proofs of
 ``scripts/mutant_proofs`` name deframer signals that the queue replaced,
 and run only at commit b4a6eb6.

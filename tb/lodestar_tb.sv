@@ -93,6 +93,7 @@ module lodestar_tb;
   int error_total = 0;
 
   bit finished = 0;
+  int error_limit = 20;
 
   function automatic void finish_bench();
     if (finished)
@@ -110,7 +111,7 @@ module lodestar_tb;
     if (finished)
       return;
     error_total++;
-    if (error_total >= 20) begin
+    if (error_total >= error_limit) begin
       $display("too many errors, stopping at %0.3f us", $realtime / 1000.0);
       finish_bench();
     end
@@ -472,6 +473,11 @@ module lodestar_tb;
   bit egress_marks_kept [NCH_MAX];
   int egress_gap_from [NCH_MAX];
   bit egress_gap_anchored [NCH_MAX];
+  // Frame starts written before a reset or line gap that left tout after it
+  int kept_before [NCH_MAX];
+  real kept_after = 1.0e30;
+  int kept_named [NCH_MAX];
+  int kept_counted [NCH_MAX];
   int egress_marks [NCH_MAX];
   int egress_errors [NCH_MAX];
   int egress_carried [NCH_MAX];
@@ -487,6 +493,7 @@ module lodestar_tb;
   function automatic void egress_allow_jump(int c, int frames);
     egress_jump_until[c] = tx_frames + frames;
     egress_marks_found[c] = 0;
+    egress_marks_kept[c] = 0;
   endfunction
 
   // A reset that loses only bytes in flight: the stream may skip ahead, but every byte that
@@ -501,6 +508,15 @@ module lodestar_tb;
     egress_pending_count[c] = 0;
     egress_floor[c] = expected_count[c];
     egress_marks_found[c] = 0;
+  endfunction
+
+  function automatic string mode_name(logic [1:0] mode);
+    case (mode)
+      MODE_E1: return "E1";
+      MODE_T1: return "T1";
+      MODE_VC12: return "VC-12";
+      default: return "off";
+    endcase
   endfunction
 
   function automatic void egress_mark_check(int c, int index, bit sync);
@@ -525,11 +541,18 @@ module lodestar_tb;
         return;
       egress_gap_anchored[c] = 1;
     end
+    if (entry[8] && egress_marks_found[c] && index < kept_before[c] && $realtime >= kept_after) begin
+      if (expected_anchor[c][index % HISTORY])
+        kept_named[c]++;
+      else
+        kept_counted[c]++;
+    end
     if (sync && !entry[8]) begin
       `BENCH_ERROR(("ERROR egress channel %0d: tout_sync on byte %0d, which starts no client frame", c, index))
       egress_errors[c]++;
     end else if (!sync && entry[8] && egress_marks_found[c]) begin
-      `BENCH_ERROR(("ERROR egress channel %0d: no tout_sync on byte %0d, which starts a client frame", c, index))
+      `BENCH_ERROR(("ERROR egress channel %0d (%s): no tout_sync on byte %0d, which starts a client frame", c,
+                    mode_name(channel_mode[c]), index))
       egress_errors[c]++;
     end
     if (check_source_marks && origin[1] && egress_marks_found[c] && origin[0] != sync) begin
@@ -831,6 +854,8 @@ module lodestar_tb;
   int phase_injected [NCH_MAX];
   int sof_extra_next = -1;
   int sof_extra_now = -1;
+  int sof_withheld = 0;
+  bit sof_withheld_now = 0;
   bit config_zero_next = 0;
   bit config_zero_now = 0;
   int config_count_next = -1;
@@ -1165,6 +1190,9 @@ module lodestar_tb;
         end
         sof_extra_now = sof_extra_next;
         sof_extra_next = -1;
+        sof_withheld_now = sof_withheld > 0;
+        if (sof_withheld > 0)
+          sof_withheld--;
         config_zero_now = config_zero_next;
         config_zero_next = 0;
         config_count_now = config_count_next;
@@ -1184,7 +1212,7 @@ module lodestar_tb;
           word = rx_config_word(rx_cword);
         end
       end
-      sof = (rx_word == 0) || (rx_word == sof_extra_now);
+      sof = (rx_word == 0 && !sof_withheld_now) || (rx_word == sof_extra_now);
 
       rx_word = (rx_word == FRAME_WORDS - 1) ? 0 : rx_word + 1;
       if (rx_slot == slots - 1) begin
@@ -2297,22 +2325,27 @@ module lodestar_tb;
     expect_traffic("after the core reset", 1);
   endtask
 
-  // Channels 8 and up carry T1 at its nominal rate, so every container brings a phase
-  function automatic void t1_channels_configure();
+  // Channels 8 and up carry E1, T1 and VC-12 in turn at the nominal rate, so every E1 and T1
+  // container brings a phase and every fourth VC-12 one. The VC-12 clients start 10 bytes
+  // apart in their frame, because in step they would all have a start in the egress store at
+  // once or none at all.
+  function automatic void nominal_channels_configure();
     for (int c = 8; c < nch; c++) begin
       client_ppm[c] = 0.0;
-      source_format(c, MODE_T1);
+      source_format(c, planned_mode(c));
+      if (planned_mode(c) == MODE_VC12)
+        source[c].position = (c / 3) * 10 % client_frame_bytes(MODE_VC12);
       source_phase[c] = 32'(c) * 32'h0400_0000;
-      void'(request_add(OPCODE_WRITE, REG_CHANNEL_MODE + 16'(c), 32'(MODE_T1)));
+      void'(request_add(OPCODE_WRITE, REG_CHANNEL_MODE + 16'(c), 32'(planned_mode(c))));
     end
   endfunction
 
-  function automatic void t1_sources_on();
+  function automatic void nominal_sources_on();
     for (int c = 8; c < nch; c++)
       source_on[c] = 1;
   endfunction
 
-  function automatic void t1_channels_skip(int frames);
+  function automatic void nominal_channels_skip(int frames);
     for (int c = 8; c < nch; c++) begin
       ingress_allow_jump(c, frames);
       egress_allow_skip(c, frames);
@@ -2320,20 +2353,102 @@ module lodestar_tb;
     end
   endfunction
 
+  // Waits until the marks of every channel from 8 on are checked again after a gap
+  task automatic marks_wait(string when, int limit);
+    bit ready;
+    for (int frame = 0; frame <= limit; frame++) begin
+      ready = 1;
+      for (int c = 8; c < nch; c++)
+        if (egress_mark_wait[c] || !egress_marks_found[c]
+            || (egress_gap_from[c] <= expected_count[c] && !egress_gap_anchored[c]))
+          ready = 0;
+      if (ready)
+        return;
+      wait_tx_frames(1);
+    end
+    `BENCH_ERROR(("ERROR %s: marks not checked on every channel from 8 on after %0d frames", when, limit))
+  endtask
+
+  // Every other group of three channels from 8 on gets phase 0 in good overheads, so its
+  // starts are counted on from the last named one. An uncorrectable overhead would do the same,
+  // but the deframer keeps the old Cn for it, and with Cn alternating as E1's does it then
+  // writes stuff bytes, whose run of zeros on tout hides the bytes that a reset loses.
+  bit kept_faults = 0;
+
+  function automatic bit kept_faulted(int c);
+    return c >= 8 && (c / 3) % 2 == 1;
+  endfunction
+
+  task automatic kept_faults_run();
+    kept_faults = 1;
+    while (kept_faults) begin
+      for (int c = 8; c < nch; c++)
+        if (kept_faulted(c)) begin
+          inject_next[c] = INJECT_PHASE;
+          inject_phase_next[c] = 0;
+        end
+      @(rx_frame_event);
+    end
+  endtask
+
+  function automatic void kept_faults_stop();
+    kept_faults = 0;
+    for (int c = 8; c < nch; c++)
+      inject_next[c] = INJECT_NONE;
+  endfunction
+
+  // Starts of the bytes written so far that leave tout from after_time on are counted per mode
+  function automatic void kept_window_open(real after_time);
+    kept_faults_stop();
+    for (int c = 8; c < nch; c++) begin
+      kept_before[c] = expected_count[c];
+      kept_named[c] = 0;
+      kept_counted[c] = 0;
+    end
+    kept_after = after_time;
+  endfunction
+
+  // Every mode must have sent a named and a counted stored start, or part of its check saw nothing
+  function automatic void kept_window_close(string event_name);
+    int named [4];
+    int counted [4];
+    named = '{0, 0, 0, 0};
+    counted = '{0, 0, 0, 0};
+    for (int c = 8; c < nch; c++) begin
+      named[channel_mode[c]] += kept_named[c];
+      counted[channel_mode[c]] += kept_counted[c];
+    end
+    $display("stored frame starts sent after the %s, named and counted: E1 %0d and %0d, T1 %0d and %0d, VC-12 %0d and %0d",
+             event_name, named[MODE_E1], counted[MODE_E1], named[MODE_T1], counted[MODE_T1], named[MODE_VC12],
+             counted[MODE_VC12]);
+    for (int mode = int'(MODE_E1); mode <= MODE_VC12; mode++) begin
+      if (named[mode] == 0)
+        `BENCH_ERROR(("ERROR no stored start of a %s channel named by a phase was sent after the %s",
+                      mode_name(2'(mode)), event_name))
+      if (counted[mode] == 0)
+        `BENCH_ERROR(("ERROR no stored start of a %s channel counted from a phase was sent after the %s",
+                      mode_name(2'(mode)), event_name))
+    end
+    kept_after = 1.0e30;
+  endfunction
+
   // LINE_RESET in mid-traffic. The pulse follows the end of the frame that carries the
-  // response, so a request sent right after the response is still answered.
+  // response, so a request sent right after the response is still answered. Later the
+  // deframer returns to hunt.
   task automatic run_reset_line();
     real cut_time;
+    real gap_time;
     int reset_id;
     int before_id;
     int lost_id;
     int frame;
     int words;
+    time_limit_us = 4000.0;
     power_up(50.0, -100.0, 0.0);
     sources_start(0, 7);
     configure_channels(0, 7, 0);
-    t1_channels_configure();
-    t1_sources_on();
+    nominal_channels_configure();
+    nominal_sources_on();
     while (request_sent < request_added)
       @(rx_frame_event);
     wait_streams("before the reset", 6);
@@ -2342,18 +2457,22 @@ module lodestar_tb;
     // Clears the words dropped by the start-up hunt
     check_range(REG_DROPPED_WORDS, 0, 2 * FRAME_WORDS);
 
+    fork
+      kept_faults_run();
+    join_none
     reset_id = request_add(OPCODE_WRITE, REG_CONTROL, 32'd1 << CONTROL_LINE_RESET);
     request_wait(reset_id);
     before_id = request_add(OPCODE_READ, REG_NCH, 0);
     tx_break = 1;
     all_streams_may_jump(5);
-    t1_channels_skip(8);
+    nominal_channels_skip(8);
     frame = tx_frames;
     while (tx_frames == frame)
       @(posedge ltx_clk);
     cut_time = tx_frame_time;
 
     // Bytes from here on may be lost in the gap
+    kept_window_open(cut_time);
     for (int c = 8; c < nch; c++)
       egress_gap_from[c] = expected_count[c];
 
@@ -2377,6 +2496,33 @@ module lodestar_tb;
       `BENCH_ERROR(("ERROR read sent before the line reset answered %08h", request_result[before_id]))
     tx_break = 0;
     expect_traffic("after the line reset", 1);
+    kept_window_close("line reset");
+
+    // Then three frames come without lrx_sof, so the deframer hunts through the third. No
+    // request may go out in that frame.
+    marks_wait("before the line gap", 6);
+    fork
+      kept_faults_run();
+    join_none
+    sof_withheld = 3;
+    wait_rx_frames(3);
+    gap_time = $realtime;
+    all_streams_may_jump(6);
+    nominal_channels_skip(6);
+    kept_window_open(gap_time);
+    for (int c = 8; c < nch; c++) begin
+      egress_gap_from[c] = expected_count[c];
+      egress_gap_anchored[c] = 0;
+    end
+    wait_rx_frames(1);
+    $display("lrx_sof withheld from three frames, the deframer hunted from %0.1f us", gap_time / 1000.0);
+    check_range(REG_DROPPED_WORDS, FRAME_WORDS - 1, FRAME_WORDS);
+    check(REG_SOF_ERRORS, 0);
+    check(REG_STATUS, 32'h7);
+    checks_wait();
+    // A channel that underran in the gap waits for a fill of 32, more than a frame for T1
+    expect_traffic("after the line gap", 2);
+    kept_window_close("line gap");
   endtask
 
   task automatic run_reset_trib();
@@ -2386,7 +2532,7 @@ module lodestar_tb;
     power_up(-20.0, 70.0, 90.0);
     sources_start(0, 7);
     configure_channels(0, 7, 0);
-    t1_channels_configure();
+    nominal_channels_configure();
     while (request_sent < request_added)
       @(rx_frame_event);
     wait_streams("before the reset", 6);
@@ -2412,25 +2558,30 @@ module lodestar_tb;
     // quiet windows assume that tout is 0 from 0.3 us after the frame end, and with every
     // channel busy it was seen active 0.315 us after it. The second pulse's windows are not
     // checked.
-    t1_sources_on();
+    nominal_sources_on();
     check(REG_STATUS, 32'h7);
     checks_wait();
     expect_traffic("after the tributary reset", 1);
     wait_streams("before the second reset", 6);
     wait_tx_frames(8);
+    fork
+      kept_faults_run();
+    join_none
     id = request_add(OPCODE_WRITE, REG_CONTROL, 32'd1 << CONTROL_TRIB_RESET);
     request_wait(id);
     all_streams_may_jump(5);
-    t1_channels_skip(5);
+    nominal_channels_skip(5);
     egress_round_break = 1;
     frame = tx_frames;
     while (tx_frames == frame)
       @(posedge ltx_clk);
+    kept_window_open(tx_frame_time + 256.0 * core_period);
     $display("second TRIB_RESET answered at %0.3f us, the frame carrying it ended at %0.3f us",
              request_done_time[id] / 1000.0, tx_frame_time / 1000.0);
     wait_us(5.0);
     egress_round_break = 0;
     expect_traffic("after the second tributary reset", 2);
+    kept_window_close("second tributary reset");
   endtask
 
   // The line clock stops for a while, which only pauses the line. Then the core clock stops,
@@ -2720,6 +2871,9 @@ module lodestar_tb;
       egress_marks_kept[c] = 0;
       egress_gap_from[c] = 1 << 30;
       egress_gap_anchored[c] = 0;
+      kept_before[c] = 0;
+      kept_named[c] = 0;
+      kept_counted[c] = 0;
       inject_next[c] = INJECT_NONE;
       inject_now[c] = INJECT_NONE;
       inject_bit_next[c] = 0;
@@ -2747,6 +2901,7 @@ module lodestar_tb;
     if (!$value$plusargs("test=%s", run_name))
       run_name = "workload";
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("error_limit=%d", error_limit));
     case (run_name)
       "workload": run = WORKLOAD;
       "framing": run = FRAMING;
