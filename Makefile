@@ -32,7 +32,7 @@ test_hold: $(BUILD)/4_2_test_hold.odb
 global_route: $(BUILD)/5_1_global_route.odb
 route_prep: $(BUILD)/5_2_route_prep.odb
 route: $(BUILD)/5_3_route.spef
-eco: $(BUILD)/5_4_eco.spef
+eco: $(BUILD)/5_5_eco.spef
 
 $(LOGS):
 	mkdir -p $@
@@ -71,6 +71,10 @@ $(eval $(call stamp,5_4_eco_func,flow/5_4_eco.tcl $(SETUP) flow/lodestar/route.t
   $(CONSTRAINTS) $(BUILD)/5_3_route.odb $(BUILD)/5_3_route.spef))
 $(eval $(call stamp,5_4_eco,flow/5_4_eco.tcl $(SETUP) flow/lodestar/route.tcl \
   $(CONSTRAINTS) $(BUILD)/5_4_eco_func.odb $(BUILD)/5_3_route.spef))
+$(eval $(call stamp,5_5_eco_func,flow/5_4_eco.tcl $(SETUP) flow/lodestar/route.tcl \
+  $(CONSTRAINTS) $(BUILD)/5_4_eco.odb $(BUILD)/5_4_eco.spef))
+$(eval $(call stamp,5_5_eco,flow/5_4_eco.tcl $(SETUP) flow/lodestar/route.tcl \
+  $(CONSTRAINTS) $(BUILD)/5_5_eco_func.odb $(BUILD)/5_4_eco.spef))
 
 # Stages
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.inputs
@@ -86,13 +90,15 @@ $(BUILD)/constraints_%.checked: $(BUILD)/constraints_%.inputs
 $(BUILD)/%.odb: $(BUILD)/%.inputs
 	$(OPENROAD) flow/$*.tcl > $(LOGS)/$*.log 2>&1 || { tail -25 $(LOGS)/$*.log; exit 1; }
 
-# The ECO's two sessions, one for each set of constraints
-$(BUILD)/5_4_eco_func.odb: $(BUILD)/5_4_eco_func.inputs
-	ECO_MODE=func $(OPENROAD) flow/5_4_eco.tcl > $(LOGS)/5_4_eco_func.log 2>&1 \
-	  || { tail -25 $(LOGS)/5_4_eco_func.log; exit 1; }
-$(BUILD)/5_4_eco.odb: $(BUILD)/5_4_eco.inputs
-	ECO_MODE=test $(OPENROAD) flow/5_4_eco.tcl > $(LOGS)/5_4_eco.log 2>&1 \
-	  || { tail -25 $(LOGS)/5_4_eco.log; exit 1; }
+# Two ECO rounds, each with a session for each set of constraints. The
+# second repairs from the extraction of the first, whose repair read the
+# nets it changed from placement estimates.
+$(BUILD)/%_eco_func.odb: $(BUILD)/%_eco_func.inputs
+	ECO_ROUND=$* ECO_MODE=func $(OPENROAD) flow/5_4_eco.tcl > $(LOGS)/$*_eco_func.log 2>&1 \
+	  || { tail -25 $(LOGS)/$*_eco_func.log; exit 1; }
+$(BUILD)/%_eco.odb: $(BUILD)/%_eco.inputs
+	ECO_ROUND=$* ECO_MODE=test $(OPENROAD) flow/5_4_eco.tcl > $(LOGS)/$*_eco.log 2>&1 \
+	  || { tail -25 $(LOGS)/$*_eco.log; exit 1; }
 
 # A routed database's parasitics are extracted in a session of their own,
 # since extract_parasitics drops the router's patches from the database it
@@ -108,6 +114,7 @@ $(BUILD)/$(1).spef: $(BUILD)/$(1).odb flow/extract.tcl flow/report_routed.tcl
 endef
 $(eval $(call routed_parasitics,5_3_route))
 $(eval $(call routed_parasitics,5_4_eco))
+$(eval $(call routed_parasitics,5_5_eco))
 
 # Checks and pictures
 check-floorplan: $(BUILD)/3_place.odb

@@ -1,16 +1,25 @@
-# Timing, electrical and antenna ECO on the routed database (ECO_MODE)
+# Timing, electrical and antenna ECO on a routed database (ECO_ROUND,
+# ECO_MODE)
 #
-# The stage runs twice, because a session holds one mode's constraints:
+# Each round runs twice, because a session holds one mode's constraints:
 # in func, slew, capacitance, setup and hold repair, with the changed
 # nets' wires taken out (5_4_eco_func.odb); in test, hold repair of the
 # shift and capture paths, then the incremental route, antenna rounds and
-# fillers (5_4_eco.odb). Both read the extraction of the detailed route,
-# scaled to each corner as sign-off scales it.
+# fillers (5_4_eco.odb). Both read the extraction of the round's routed
+# input, scaled to each corner as sign-off scales it. Round 5_4 starts
+# from the detailed route and round 5_5 from round 5_4's result.
 source flow/common.tcl
 
 set ::clock_tree_built 1
 set flow_mode $::env(ECO_MODE)
-set input [dict get {func 5_3_route test 5_4_eco_func} $flow_mode]
+set round_name [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : "5_4"}]
+set routed [dict get {5_4 5_3_route 5_5 5_4_eco} $round_name]
+set eco ${round_name}_eco
+set input [dict get [list func $routed test ${eco}_func] $flow_mode]
+
+# Names of the buffers that the ECO inserts by name, which must not meet
+# those of an earlier round
+set name_prefix [dict get {5_4 eco 5_5 eco2} $round_name]
 load_stage $build_dir/$input.odb
 exclude_forwarded_outputs
 set_dont_use $repair_dont_use
@@ -27,12 +36,12 @@ global_route -congestion_iterations 50 -verbose
 # Routed nets from the extraction, nets that the repair changes from
 # placement estimates
 proc load_parasitics {} {
-  global build_dir
+  global build_dir routed
   estimate_parasitics -placement
-  read_corner_spefs $build_dir/5_3_route
+  read_corner_spefs $build_dir/$routed
 }
 load_parasitics
-report_figures 5_4_eco_${flow_mode}_before
+report_figures ${eco}_${flow_mode}_before
 
 # Pins and places of every net before the repair
 proc net_signatures {} {
@@ -89,6 +98,7 @@ proc violating_drivers {} {
 # that the driver sees one short stub. repair_design can neither size an
 # SRAM output nor every weak gate up.
 proc buffer_violating_drivers {} {
+  global name_prefix
   set count 0
   foreach driver [violating_drivers] {
     set iterm [sta::sta_to_db_pin $driver]
@@ -99,7 +109,7 @@ proc buffer_violating_drivers {} {
     # Without -buffer_name the command crashed in odb's name maker.
     incr count
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $driver] \
-      -location [list $x $y] -buffer_name eco_drive_$count -net_name eco_drive_net_$count
+      -location [list $x $y] -buffer_name ${name_prefix}_drive_$count -net_name ${name_prefix}_drive_net_$count
   }
   puts "eco: $count buffers beside drivers"
 }
@@ -133,7 +143,7 @@ proc output_load_limits {} {
 # of its limit at the slow corner gets a buf_4 beside the driver that takes
 # over all of its loads.
 proc buffer_heavy_changed_nets {before limits} {
-  global eco_heavy_count
+  global eco_heavy_count name_prefix
   if {![info exists eco_heavy_count]} { set eco_heavy_count 0 }
   set scene [sta::find_scene slow]
   set count 0
@@ -154,7 +164,8 @@ proc buffer_heavy_changed_nets {before limits} {
     incr eco_heavy_count
     insert_buffer -buffer_cell sg13g2_buf_4 -net $net \
       -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [$box yMin]]] \
-      -buffer_name eco_heavy_$eco_heavy_count -net_name eco_heavy_net_$eco_heavy_count
+      -buffer_name ${name_prefix}_heavy_$eco_heavy_count \
+      -net_name ${name_prefix}_heavy_net_$eco_heavy_count
     incr count
   }
   puts "eco: $count changed nets over 70% of their driver's load limit buffered"
@@ -219,37 +230,37 @@ dict for {name pins} [net_signatures] {
   }
 }
 puts "eco: [expr {[llength [[ord::get_db_block] getInsts]] - [dict size $old_cells]}] cells added, $rerouted nets unrouted"
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_4_eco_${flow_mode}_congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/${eco}_${flow_mode}_congestion.rpt
 
 # The global route leaves the routed nets without wire in the timer, so
 # the figures read the extraction and the estimates again.
 load_parasitics
-report_figures 5_4_eco_$flow_mode
+report_figures ${eco}_$flow_mode
 if {$flow_mode eq "func"} {
   global_connect
-  save_stage 5_4_eco_func
+  save_stage ${eco}_func
   exit
 }
 
 # Route
 set_routing_layers -signal [join $router_layers -] -clock [join $router_layers -]
-detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $report_dir/${eco}_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Antennas on the detailed routes: each round places diodes and routes
 # again.
 for {set round 1} {$round <= 3} {incr round} {
-  set violations [check_antennas -report_file $report_dir/5_4_eco_antenna_$round.rpt]
+  set violations [check_antennas -report_file $report_dir/${eco}_antenna_$round.rpt]
   puts "eco: antenna round $round, $violations nets over the ratio"
   if {$violations == 0} break
   repair_antennas -iterations 5 -ratio_margin 30
   check_placement -verbose
-  detailed_route -output_drc $report_dir/5_4_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $report_dir/${eco}_drc_$round.rpt -droute_end_iter 64 -verbose 1
 }
-puts "eco: [check_antennas -report_file $report_dir/5_4_eco_antenna.rpt] nets over the antenna ratio"
+puts "eco: [check_antennas -report_file $report_dir/${eco}_antenna.rpt] nets over the antenna ratio"
 
 filler_placement $filler_cells
 check_placement -verbose
 
 global_connect
 check_supplies
-save_stage 5_4_eco
+save_stage $eco

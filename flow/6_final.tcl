@@ -3,7 +3,7 @@
 source flow/common.tcl
 
 read_kit
-set routed $build_dir/5_4_eco.odb
+set routed $build_dir/5_5_eco.odb
 if {[info exists ::env(ROUTED)]} { set routed $::env(ROUTED) }
 read_db $routed
 

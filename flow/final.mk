@@ -5,7 +5,7 @@ final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
 # ROUTED may name another routed database, for a trial of these stages.
-ROUTED ?= $(BUILD)/5_4_eco.odb
+ROUTED ?= $(BUILD)/5_5_eco.odb
 export ROUTED
 
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
