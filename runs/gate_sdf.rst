@@ -50,3 +50,25 @@ What failed or went unchecked
   message check.
 * The scan run logged 19,745 notes that Icarus takes a multi-bit path's
   lowest bit delay, and the BIST runs none. We did not find why.
+
+Release 1.4
+-----------
+
+The same runs were repeated on release 1.4's final netlist
+(``release_1_4.rst``) by ``make gate-sdf-slow`` and ``make gate-sdf-fast``,
+each in its own copy of the build folder, one CPU a run. The SDF came from
+the flow's extraction of the second ECO round's database
+(``5_5_eco.spef``): 150,514 cell paths kept, 83,924 conditional paths,
+199,206 wire delays (up to 0.363 ns at slow) and 15,544 timing-check
+blocks left out.
+
+===============================  ======  ==========  ============================================
+Run                              Result  Simulation  Figures
+===============================  ======  ==========  ============================================
+scan shift, slow SDF             pass    63 min      8 chains of 1,780 or 1,781 flops, 0 mismatches
+scan shift, fast SDF             pass    65 min      8 chains of 1,780 or 1,781 flops, 0 mismatches
+BIST through the TAP, slow SDF   not     (running)
+                                 ended
+BIST through the TAP, fast SDF   not     (running)
+                                 ended
+===============================  ======  ==========  ============================================

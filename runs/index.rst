@@ -392,6 +392,14 @@ corners. Ideal clocks before the clock tree, propagated after it.
      - 0
      - 0 router violations after 8 passes; LVS passes, DRC not ended at writing
      - 1,587,175
+   * - ``release_1_4``, make signoff of the frozen outline, two ECO rounds
+     - GDS and the whole sign-off run (SIGNOFF FAIL: setup slack at slow in
+       func and mbist, setup goal)
+     - -0.308 / -0.341
+     - +0.049
+     - 0
+     - 0 router violations after 7 passes; LVS passes
+     - 1,592,250
 
 From ``rc_correlation`` on, every figure is at sign-off's corner RC
 (capacitance times 1.12 at slow and 0.88 at fast); the rows above it are at
