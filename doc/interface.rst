@@ -443,11 +443,13 @@ Phase
 
 The phase is the position, counted from 1 among the container's data bytes,
 of the first data byte that starts a client frame, or 0 when none of them
-does. It counts data bytes, not payload bytes. A frame start is the last byte
-that carried tin_sync and every flen bytes after it, so a client frame whose
-mark was lost still has its start named. The count of bytes since the last
-mark stops at 255, and from then on the starts are counted as if that mark
-lay 255 bytes before the newest byte in the store.
+does. It counts data bytes, not payload bytes. When the sweep samples the
+channel, the newest byte in the store that carried tin_sync, and every flen
+bytes before and after it, are frame starts. So a client frame whose mark was
+lost still has its start named, and after a misplaced mark the starts of the
+new grid are named, also among the bytes that came before it. The count of
+bytes since the newest mark stops at 255, and from then on the starts are
+counted as if that mark lay 255 bytes before the newest byte in the store.
 
 For example an E1 channel sends Cn 32, and its third data byte is a timeslot
 0. The phase is 3, and that byte is payload byte 37, the high byte of word 20.
