@@ -67,8 +67,8 @@ Run                              Result  Simulation  Figures
 ===============================  ======  ==========  ============================================
 scan shift, slow SDF             pass    63 min      8 chains of 1,780 or 1,781 flops, 0 mismatches
 scan shift, fast SDF             pass    65 min      8 chains of 1,780 or 1,781 flops, 0 mismatches
-BIST through the TAP, slow SDF   not     (running)
-                                 ended
-BIST through the TAP, fast SDF   not     (running)
-                                 ended
+BIST through the TAP, slow SDF   pass    49 min      MBIST status 001 after 91.4 us, 0 errors in
+                                                     118.6 us
+BIST through the TAP, fast SDF   pass    46 min      MBIST status 001 after 91.4 us, 0 errors in
+                                                     118.6 us
 ===============================  ======  ==========  ============================================

@@ -20,8 +20,10 @@ below comes from this run unless a row names another.
 
 The sign-off run fails on setup slack at slow in func and mbist, and by its
 figures on the setup goal. Its DRC, goals and record checks had not ended
-at 06:59, when this record was committed, so ``runs/signoff.csv`` is not
-renewed.
+at 06:59, when this record was first committed, and the run was stopped
+with the session before they did, so ``runs/signoff.csv`` is not renewed.
+The goals and DRC were run again on the same database afterwards, each
+with ``--only`` and its own output folder (below).
 
 Layout
 ------
@@ -133,11 +135,16 @@ of ``signoff/pending`` (65 nets above Metal5, every one a bond pad).
    PASS  lvs          27 of 27 items passed, 3084 s
    PASS  rtl          6 of 6 items passed, 3236 s
    PASS  mutants      2 of 2 items passed, 3472 s
-   (drc, goals, record still running at the time of writing)
+   (drc, goals, record: stopped with the session before they ended)
 
-The die is the frozen 2,753 um square, 7,579,009 um2, exactly the die
-area goal's bound, so the goals row for it is gone. The goals check itself
-had not ended at writing.
+The goals check was run again on the same final database in two partial
+runs, since it judges the figures of the checks run with it:
+``--only size,slack,power,goals`` and ``--only placement,bench,goals``.
+Between them every goal was judged once: setup slack -0.308 ns fails
+against 0.15 ns under its pending row, hold slack +0.049 ns (at least
+0.03), power 78.988 mW (at most 81), bench full rate 100% and the die area
+7,579,009 um2 pass. The die is the frozen 2,753 um square, exactly the die
+area goal's bound, so the goals row for it is gone.
 
 Timing
 ------
@@ -203,8 +210,8 @@ current density                        pass: worst Metal1 rail at 33.6% (VSS) an
                                        70% of the DC limit at 1.25 times the workload current
 flow and sign-off timing               40 of 40 endpoints equal (largest difference 0.000 ns)
 scan shift with SDF                    pass at slow and at fast, 0 mismatches on 8 chains
-                                       (``gate_sdf.rst``); the BIST runs through the TAP with
-                                       SDF had not ended at writing
+                                       (``gate_sdf.rst``)
+BIST through the TAP with SDF          pass at slow and at fast (``gate_sdf.rst``)
 =====================================  ==========================================================
 
 The clock spread misses as in release 1.3. Per unit at slow in func, the

@@ -90,7 +90,7 @@ did not measure give an earlier release's figure and say so.
 | Scan | 8 chains | shift of the final netlist passes on every chain in Verilator, and fails on a chain with one flop skipped | `make scan-shift scan-shift-broken` |
 | Memory BIST on the netlist | every SRAM | the bench's mbist run in Verilator with Liberty models, and status 001 through the TAP in Icarus with the kit's cell models | `make mbist-gate mbist-gate-icarus` |
 | Power at the workload | 81 mW | 78.99 mW at typical in func (sum of sign-off's instance power); glitch power left out | signoff power |
-| Die area | 7,579,009 um2 | 7,579,009 um2, the frozen 2,753 um die (floorplan of release 1.4); the goals check had not ended at writing | signoff goals |
+| Die area | 7,579,009 um2 | 7,579,009 um2, the frozen 2,753 um die (floorplan of release 1.4); passes the goals check, run again on release 1.4's database with --only | signoff goals |
 | Static IR drop per rail | 1.6% at workload power | 0.42% on VDD and 0.34% on VSS (5.01 mV and 4.06 mV) | signoff ir |
 | Current density | 70% of the DC limit | worst Metal1 rail at 33.6% (VSS) and 32.7% (VDD) at 1.25 times the workload current, no segment or via over | `make current-density grid-report` |
 | Flow and sign-off timing | within 30 ps | 40 of 40 endpoints equal (20 worst setup at slow, 20 worst hold at fast; largest difference 0.000 ns) | `make correlation` |
@@ -102,8 +102,8 @@ did not measure give an earlier release's figure and say so.
 
 The SDF simulations of the netlist (`make gate-sdf-slow gate-sdf-fast`)
 ran on release 1.4 (`runs/gate_sdf.rst`). Scan shift passes with the slow
-and the fast SDF. The BIST runs through the TAP had not ended when this was
-written.
+and the fast SDF. The BIST runs through the TAP pass with both
+as well.
 
 ## Known weaknesses
 
