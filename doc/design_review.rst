@@ -466,7 +466,9 @@ when that run passes, and the result is kept in its run record.
      - reset_trib and reset_line: E1, T1 and VC-12 on channels 8 to 47,
        with starts named by a phase and counted from one. Every stored
        start that leaves after TRIB_RESET, LINE_RESET or a return to hunt
-       is marked
+       is marked, at least four of them VC-12 at each event. No byte
+       written after a return to hunt is marked before the first start
+       that a phase names
    * - I-24
      - A round whose tributary sync slot was missing lost all its bytes,
        because trib_rx's slot count rested after slot NCH until the next

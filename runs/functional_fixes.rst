@@ -107,21 +107,23 @@ to the next start, a named start and a third queue entry.
 Fault 3 on E1 and VC-12 and across a return to hunt
 ---------------------------------------------------
 
-The first check of fault 3 used T1 channels only. In reset_trib and
-reset_line, channels 8 to 47 now carry E1, T1 and VC-12 in turn at the
-nominal rate. The VC-12 clients start 10 bytes apart in their frame, so
-some VC-12 start is in the egress store at any moment. In the frames before
-each event, every other group of three channels (9 to 11, 15 to 17 and so
-on) receives phase 0 in good overheads, so its stored starts are counted on
-from the last named start instead of being named by a phase. We use phase 0
-rather than an uncorrectable overhead because the deframer keeps the
-previous Cn for the latter. The E1 channels alternate between Cn 32 and 33,
-so it would then write stuff bytes, and a run of zeros on tout hides the
-bytes that a reset loses. reset_line now ends with a return to hunt. Three
-receive frames go out without lrx_sof, the deframer drops the third
-(DROPPED_WORDS must read 9,719 or 9,720) and aligns on the next. Marks of
-the bytes written before the gap are checked as after LINE_RESET, and marks
-of later bytes from the first byte that a received phase names.
+The first check of fault 3 used T1 channels only. In the bench of commit
+b9cb443, channels 8 to 47 of reset_trib and reset_line carried E1, T1 and
+VC-12 in turn at the nominal rate. The VC-12 clients started 10 bytes apart
+in their frame, so some VC-12 start was in the egress store at any moment.
+In the frames before each event, every other group of three channels (9 to
+11, 15 to 17 and so on) received phase 0 in good overheads, so its stored
+starts were counted on from the last named start instead of being named by
+a phase. We use phase 0 rather than an uncorrectable overhead because the
+deframer keeps the previous Cn for the latter. The E1 channels alternate
+between Cn 32 and 33, so it would then write stuff bytes, and a run of zeros
+on tout hides the bytes that a reset loses. reset_line now ends with a
+return to hunt. Three receive frames go out without lrx_sof, the deframer
+drops the third (DROPPED_WORDS must read 9,719 or 9,720) and aligns on the
+next. Marks of the bytes written before the gap are checked as after
+LINE_RESET, and marks of later bytes from the first byte that a received
+phase names. The next section gives the channel layout that the bench uses
+now.
 
 After each event the bench counts, per mode, the stored starts that leave
 tout after it, split into named and counted ones. A mode with none of
@@ -227,6 +229,130 @@ between them. The simulated time is the steadier figure. The return to hunt adds
 1.0 ms to reset_line, about 5 s at the bench's usual speed of about
 200 us/s.
 
+Marks after a return to hunt, and VC-12 coverage
+------------------------------------------------
+
+A line gap drops the deframer's count, so the marks of the bytes written
+after it start again from the first start that a received phase names. No
+byte written between the gap and that start may carry tout_sync. None of
+them is a client frame start either, because a phase gives the first data
+byte of its container that starts a frame, so the first start written after
+the gap is always a named one. At the return to hunt the bench knows the
+first byte written after the gap exactly. The deframer drops the whole third
+frame without lrx_sof and aligns on the next one, and the bench takes the gap
+from the start of that third frame. reset_line now checks every byte of
+channels 8 to 47 from there to the first named start and fails on any
+tout_sync among them. It then waits until every channel has sent its first
+named start, and fails when that takes more than about five frames or when
+no such byte left in one of the three modes.
+
+In reset_trib and reset_line, channels 8 to 47 now carry E1, VC-12, T1,
+VC-12 and VC-12 in turn (channel number modulo 5), so 24 channels carry
+VC-12 and 8 each carry E1 and T1. The VC-12 clients start 140 / 24 bytes
+apart in their frame, rounded down (5 or 6 bytes). Before each event every
+other group of five channels (8 and 9, 15 to 19, 25 to 29, 35 to 39 and 45
+to 47) receives phase 0. Stores that hold 24 bytes of each VC-12 client have
+four VC-12 starts among them, and five or six at the pacer's fill of 32, so
+each event must now send at least four stored VC-12 starts, named and
+counted together. One start of each kind per mode is still required.
+
+The counts below are from reset_trib and reset_line on the head's RTL, with
+the bench of commit 769a470 (before) and of this change (after).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event (run)
+     - Named and counted starts sent, before
+     - Named and counted starts sent, after
+   * - TRIB_RESET (reset_trib)
+     - E1 6 and 7, T1 6 and 7, VC-12 1 and 2
+     - E1 4 and 4, T1 4 and 4, VC-12 3 and 2
+   * - LINE_RESET (reset_line)
+     - E1 6 and 7, T1 6 and 7, VC-12 2 and 1
+     - E1 4 and 4, T1 4 and 4, VC-12 3 and 2
+   * - return to hunt (reset_line)
+     - E1 6 and 7, T1 6 and 7, VC-12 1 and 1
+     - E1 4 and 4, T1 4 and 4, VC-12 3 and 1
+
+After the return to hunt, reset_line reports ``bytes written after the line
+gap that left before the first named start, on channels: E1 97 on 8, T1 142
+on 8, VC-12 1706 on 24``, none of them marked.
+
+Each new check was run once where it must fail. The deframer copy is the
+head's RTL with one change in a scratch tree: a return to hunt no longer
+sets the channel's count_lost flag, so the count and the named start survive
+the gap. The other three inputs are bench copies on the head's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Input
+     - First error
+   * - Deframer copy that keeps its count across a return to hunt
+       (reset_line)
+     - ``ERROR egress channel 19 (VC-12): tout_sync on byte 805, written
+       after the line gap and before the first start a phase names``
+       (8 errors: 6 VC-12, 1 E1, 1 T1). The bench of commit 769a470
+       passes on this copy.
+   * - Phase 1 in the first container of every channel after the gap
+       (reset_line)
+     - ``ERROR E1: no byte written after the line gap left before the first
+       named start``, then the same for T1 and VC-12
+   * - Phase 0 on channels 8 to 47 for 12 frames after the gap
+       (reset_line)
+     - ``ERROR after the line gap: marks not checked on every channel from
+       8 on after 5 frames``
+   * - The channel layout of commit b9cb443 (reset_line and reset_trib)
+     - ``ERROR 3 stored VC-12 starts were sent after the line reset, fewer
+       than 4``, then 2 after the line gap, and 3 after the second
+       TRIB_RESET in reset_trib
+
+The wait for every channel's first named start adds 375 us to reset_line.
+The layout costs no simulated time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run on the head's RTL
+     - Simulated before
+     - Simulated after
+     - Wall time before
+     - Wall time after
+   * - reset_line
+     - 3,757.7 us
+     - 4,132.8 us
+     - 21.2 s
+     - 28.6 s
+   * - reset_trib
+     - 3,253.5 us
+     - 3,253.5 us
+     - 14.1 s
+     - 21.0 s
+   * - all twelve
+     -
+     -
+     - 145.7 s
+     - 163.7 s
+
+The two sets of twelve runs were made one after the other, the new bench
+first, at a load average of about 10. reset_trib simulates the same time
+with both benches and still took 6.9 s longer in the first set, so the wall
+times differ mostly by load, and the simulated time is the figure to
+compare.
+
+The cost of the layout is thinner E1 and T1 coverage, with four named and
+four counted starts per event instead of six and seven. The return to hunt
+sends exactly four stored VC-12 starts, so it meets the minimum with no
+margin, and a change that moves the gap against the VC-12 clients can fail
+it without a fault in the design. The deframer copy shows that the check
+after the gap catches a count kept across it only where the kept count lands
+before the first named start. The check failed on 8 of the 40 channels. A
+kept E1 or T1 count lands on the client's grid whenever the dropped
+container's Cn equals flen, and a kept VC-12 count that falls after the
+first named start is restarted by it.
+
 Not checked
 -----------
 
@@ -234,10 +360,11 @@ The underrun run's return to hunt, after the core clock stops, has no mark
 check. While the deframer is out of step it writes bytes from the wrong
 words, so the starts of the bytes in the store when it hunts cannot be
 predicted. The return to hunt is checked in reset_line instead, where the
-bytes before the gap are whole. Marks of bytes written after a gap and
-before the next named start are not checked, because the bench takes the
-gap from the end of the frame that carries the response, and bytes written
-between that and the pulse may carry counted marks. The timeout of the wait
-for checked marks before the gap has not been seen to fail. The proofs of
+bytes before the gap are whole. After LINE_RESET, the marks of bytes written
+after the pulse and before the next named start are not checked, because
+the bench takes the gap from the end of the frame that carries the response,
+and bytes written between that and the pulse may carry counted marks. After
+the return to hunt they are checked. The timeout of the wait for checked
+marks before the gap has not been seen to fail. The proofs of
 ``scripts/mutant_proofs`` name deframer signals that the queue replaced,
 and run only at commit b4a6eb6.

@@ -473,6 +473,10 @@ module lodestar_tb;
   bit egress_marks_kept [NCH_MAX];
   int egress_gap_from [NCH_MAX];
   bit egress_gap_anchored [NCH_MAX];
+  // After a return to hunt the first byte written after the gap is known exactly, so every
+  // byte from egress_gap_from to the first named start must leave without tout_sync
+  bit egress_gap_unmarked [NCH_MAX];
+  int gap_unmarked_bytes [NCH_MAX];
   // Frame starts written before a reset or line gap that left tout after it
   int kept_before [NCH_MAX];
   real kept_after = 1.0e30;
@@ -537,8 +541,16 @@ module lodestar_tb;
 
     // Bytes written after a line gap are marked again from the next received phase
     if (index >= egress_gap_from[c] && !egress_gap_anchored[c]) begin
-      if (!expected_anchor[c][index % HISTORY])
+      if (!expected_anchor[c][index % HISTORY]) begin
+        if (egress_gap_unmarked[c] && sync) begin
+          `BENCH_ERROR(("ERROR egress channel %0d (%s): tout_sync on byte %0d, written after the line gap and before the first start a phase names",
+                        c, mode_name(channel_mode[c]), index))
+          egress_errors[c]++;
+        end else if (egress_gap_unmarked[c]) begin
+          gap_unmarked_bytes[c]++;
+        end
         return;
+      end
       egress_gap_anchored[c] = 1;
     end
     if (entry[8] && egress_marks_found[c] && index < kept_before[c] && $realtime >= kept_after) begin
@@ -2325,18 +2337,36 @@ module lodestar_tb;
     expect_traffic("after the core reset", 1);
   endtask
 
-  // Channels 8 and up carry E1, T1 and VC-12 in turn at the nominal rate, so every E1 and T1
-  // container brings a phase and every fourth VC-12 one. The VC-12 clients start 10 bytes
-  // apart in their frame, because in step they would all have a start in the egress store at
-  // once or none at all.
+  // Channels 8 and up carry E1, VC-12, T1, VC-12 and VC-12 in turn at the nominal rate, so
+  // every E1 and T1 container brings a phase and every fourth VC-12 one. VC-12 gets 24 of the
+  // 40 channels because its 140-byte frame has a start among a channel's stored bytes only now
+  // and then. Its clients start 5 or 6 bytes apart in their frame, because in step they would
+  // all have a start in the egress store at once or none at all.
+  function automatic logic [1:0] nominal_mode(int c);
+    case (c % 5)
+      0: return MODE_E1;
+      2: return MODE_T1;
+      default: return MODE_VC12;
+    endcase
+  endfunction
+
   function automatic void nominal_channels_configure();
+    int vc12_total;
+    int vc12_count;
+    vc12_total = 0;
+    vc12_count = 0;
+    for (int c = 8; c < nch; c++)
+      if (nominal_mode(c) == MODE_VC12)
+        vc12_total++;
     for (int c = 8; c < nch; c++) begin
       client_ppm[c] = 0.0;
-      source_format(c, planned_mode(c));
-      if (planned_mode(c) == MODE_VC12)
-        source[c].position = (c / 3) * 10 % client_frame_bytes(MODE_VC12);
+      source_format(c, nominal_mode(c));
+      if (nominal_mode(c) == MODE_VC12) begin
+        source[c].position = vc12_count * client_frame_bytes(MODE_VC12) / vc12_total;
+        vc12_count++;
+      end
       source_phase[c] = 32'(c) * 32'h0400_0000;
-      void'(request_add(OPCODE_WRITE, REG_CHANNEL_MODE + 16'(c), 32'(planned_mode(c))));
+      void'(request_add(OPCODE_WRITE, REG_CHANNEL_MODE + 16'(c), 32'(nominal_mode(c))));
     end
   endfunction
 
@@ -2369,14 +2399,14 @@ module lodestar_tb;
     `BENCH_ERROR(("ERROR %s: marks not checked on every channel from 8 on after %0d frames", when, limit))
   endtask
 
-  // Every other group of three channels from 8 on gets phase 0 in good overheads, so its
+  // Every other group of five channels from 8 on gets phase 0 in good overheads, so its
   // starts are counted on from the last named one. An uncorrectable overhead would do the same,
   // but the deframer keeps the old Cn for it, and with Cn alternating as E1's does it then
   // writes stuff bytes, whose run of zeros on tout hides the bytes that a reset loses.
   bit kept_faults = 0;
 
   function automatic bit kept_faulted(int c);
-    return c >= 8 && (c / 3) % 2 == 1;
+    return c >= 8 && (c / 5) % 2 == 1;
   endfunction
 
   task automatic kept_faults_run();
@@ -2408,6 +2438,10 @@ module lodestar_tb;
     kept_after = after_time;
   endfunction
 
+  // The 24 VC-12 clients lie 5 or 6 bytes apart in their frame, so stores that hold 24 bytes
+  // of each have four of their starts, and at the pacer's fill of 32 five or six
+  localparam int KEPT_VC12_MIN = 4;
+
   // Every mode must have sent a named and a counted stored start, or part of its check saw nothing
   function automatic void kept_window_close(string event_name);
     int named [4];
@@ -2429,7 +2463,31 @@ module lodestar_tb;
         `BENCH_ERROR(("ERROR no stored start of a %s channel counted from a phase was sent after the %s",
                       mode_name(2'(mode)), event_name))
     end
+    if (named[MODE_VC12] + counted[MODE_VC12] < KEPT_VC12_MIN)
+      `BENCH_ERROR(("ERROR %0d stored VC-12 starts were sent after the %s, fewer than %0d",
+                    named[MODE_VC12] + counted[MODE_VC12], event_name, KEPT_VC12_MIN))
     kept_after = 1.0e30;
+  endfunction
+
+  // Bytes written after the line gap and before the first named start, counted per mode
+  function automatic void gap_window_close();
+    int bytes [4];
+    int channels [4];
+    bytes = '{0, 0, 0, 0};
+    channels = '{0, 0, 0, 0};
+    for (int c = 8; c < nch; c++) begin
+      bytes[channel_mode[c]] += gap_unmarked_bytes[c];
+      if (gap_unmarked_bytes[c] > 0)
+        channels[channel_mode[c]]++;
+      egress_gap_unmarked[c] = 0;
+    end
+    $display("bytes written after the line gap that left before the first named start, on channels: E1 %0d on %0d, T1 %0d on %0d, VC-12 %0d on %0d",
+             bytes[MODE_E1], channels[MODE_E1], bytes[MODE_T1], channels[MODE_T1], bytes[MODE_VC12],
+             channels[MODE_VC12]);
+    for (int mode = int'(MODE_E1); mode <= MODE_VC12; mode++)
+      if (bytes[mode] == 0)
+        `BENCH_ERROR(("ERROR %s: no byte written after the line gap left before the first named start",
+                      mode_name(2'(mode))))
   endfunction
 
   // LINE_RESET in mid-traffic. The pulse follows the end of the frame that carries the
@@ -2443,7 +2501,7 @@ module lodestar_tb;
     int lost_id;
     int frame;
     int words;
-    time_limit_us = 4000.0;
+    time_limit_us = 4600.0;
     power_up(50.0, -100.0, 0.0);
     sources_start(0, 7);
     configure_channels(0, 7, 0);
@@ -2513,6 +2571,8 @@ module lodestar_tb;
     for (int c = 8; c < nch; c++) begin
       egress_gap_from[c] = expected_count[c];
       egress_gap_anchored[c] = 0;
+      egress_gap_unmarked[c] = 1;
+      gap_unmarked_bytes[c] = 0;
     end
     wait_rx_frames(1);
     $display("lrx_sof withheld from three frames, the deframer hunted from %0.1f us", gap_time / 1000.0);
@@ -2522,6 +2582,8 @@ module lodestar_tb;
     checks_wait();
     // A channel that underran in the gap waits for a fill of 32, more than a frame for T1
     expect_traffic("after the line gap", 2);
+    marks_wait("after the line gap", 5);
+    gap_window_close();
     kept_window_close("line gap");
   endtask
 
@@ -2871,6 +2933,8 @@ module lodestar_tb;
       egress_marks_kept[c] = 0;
       egress_gap_from[c] = 1 << 30;
       egress_gap_anchored[c] = 0;
+      egress_gap_unmarked[c] = 0;
+      gap_unmarked_bytes[c] = 0;
       kept_before[c] = 0;
       kept_named[c] = 0;
       kept_counted[c] = 0;
