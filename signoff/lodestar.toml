@@ -10,8 +10,9 @@ gds = "build/lodestar/6_final.gds"
 # Pad views come from the kit's I/O library at the matching corner
 # The kit's extra DRC rules are left out, as a release of over 10,000
 # cells leaves them out. On release 1.4's 2,753 um die one of their decks
-# (extra0) had not ended after more than two hours of a run that must fit
-# a working session; the main rules and the density rules still run.
+# (extra0) took 2 h 30 min alone and the drc check 2 h 39 min, more than
+# the rest of sign-off together; they passed there. The main rules and the
+# density rules still run.
 [decks]
 extra_rules = false
 
