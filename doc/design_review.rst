@@ -407,15 +407,18 @@ when that run passes, and the result is kept in its run record.
        justification to positioner (12), justification internal (4) and
        six others, 23 cells long of which 10 are buffers.
      - minor
-     - Open. Slew is held to 1.2 ns through the ECO, the repair margin
-       is 0.2 ns and a second ECO round repairs from the first round's
-       extraction; a region for the justification registers and fanout
-       trees by place for the select nets were tried and not kept.
+     - Open. Slew is held to 1.2 ns through the ECO and the repair margin
+       is 0.2 ns. Each of the two ECO rounds repairs in passes, timing the
+       nets it changes on a global route of them; a region for the
+       justification registers and fanout trees by place for the select
+       nets were tried and not kept.
      - release_1_3: setup +0.046 ns at slow, against the goal of 0.15 ns
        (deframer write_address_6 to word0_5); release_1_4: -0.308 ns
-       (justification sample_channel[4] to filter_fill[6]), -0.136 ns
-       after the first ECO round, with three nets of the path estimated
-       at a third to a half of their extracted load
+       (justification sample_channel[4] to filter_fill[6]), with three
+       nets of the path estimated at a third to a half of their extracted
+       load; release_1_5: +0.133 ns after the first ECO round, +0.067 ns
+       after the second (deframer write_address_6[0] to a channel_rows[10]
+       gate copy's enable)
    * - I-19
      - 18,589 of release 1.1's 77,570 placed cells were buffers outside
        the clock trees; repair_design built the 13,700-load scan enable

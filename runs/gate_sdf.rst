@@ -23,14 +23,14 @@ timing checks in any case. In the scan runs the lockup latch's entry is
 left out too, since the scan bench models the latch with a fixed delay. A run fails on any SDF message other than the 16,532 notes on
 instance names that contain dots, which are still annotated.
 
-===============================  ======  ==========  ============================================
-Run                              Result  Wall time   Figures
-===============================  ======  ==========  ============================================
-BIST through the TAP, slow SDF   pass    34 min 34 s  status 001 after 91.4 us of 118.6 us
-BIST through the TAP, fast SDF   pass    35 min 14 s  status 001 after 91.4 us of 118.6 us
-scan shift, slow SDF             pass    44 min 26 s  8 chains at their own lengths, 0 mismatches
+===============================  =======  ===========  ============================================
+Run                              Result   Wall time    Figures
+===============================  =======  ===========  ============================================
+BIST through the TAP, slow SDF   pass     34 min 34 s  status 001 after 91.4 us of 118.6 us
+BIST through the TAP, fast SDF   pass     35 min 14 s  status 001 after 91.4 us of 118.6 us
+scan shift, slow SDF             pass     44 min 26 s  8 chains at their own lengths, 0 mismatches
 scan shift, fast SDF             not run
-===============================  ======  ==========  ============================================
+===============================  =======  ===========  ============================================
 
 Before the shared-pin names were handled, both BIST runs passed the bench
 and the script failed them on 11 unmatched paths, as it should.

@@ -398,8 +398,17 @@ corners. Ideal clocks before the clock tree, propagated after it.
      - -0.308 / -0.341
      - +0.049
      - 0
-     - 0 router violations after 7 passes; LVS passes
+     - 0 router violations after 7 passes; DRC (run alone) and LVS pass
      - 1,592,250
+   * - ``release_1_5``, release 1.4's route with the ECO in passes timed on a
+       global route of the changes
+     - GDS and the whole sign-off run (SIGNOFF OPEN: the tool item and the
+       setup goal)
+     - +0.067 / 0
+     - +0.051
+     - 0
+     - 0 router violations; DRC (main and density rules) and LVS pass
+     - 1,593,292
 
 From ``rc_correlation`` on, every figure is at sign-off's corner RC
 (capacitance times 1.12 at slow and 0.88 at fast); the rows above it are at

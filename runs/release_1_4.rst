@@ -23,7 +23,7 @@ figures on the setup goal. Its DRC, goals and record checks had not ended
 at 06:59, when this record was first committed, and the run was stopped
 with the session before they did, so ``runs/signoff.csv`` is not renewed.
 The goals and DRC were run again on the same database afterwards, each
-with ``--only`` and its own output folder (below).
+with ``--only`` and its own output folder (below). DRC passes.
 
 Layout
 ------
@@ -137,6 +137,12 @@ of ``signoff/pending`` (65 nets above Metal5, every one a bond pad).
    PASS  mutants      2 of 2 items passed, 3472 s
    (drc, goals, record: stopped with the session before they ended)
 
+``signoff run --only drc`` on the same final database (8 threads) passed
+3 of 3 items in 9,527 s, with the kit's extra rules. Its 866 markers are
+all Pad.fR, where the kit's bond pads meet their I/O cells, which the
+check notes and does not count. The extra rules' deck extra0 alone took
+2 h 30 min, which is why the sign-off run had not ended.
+
 The goals check was run again on the same final database in two partial
 runs, since it judges the figures of the checks run with it:
 ``--only size,slack,power,goals`` and ``--only placement,bench,goals``.
@@ -194,8 +200,8 @@ utilization (``scripts/utilization``)  76,702 standard cells (1,592,250 um2), 79
                                        trees, 14,245 flip-flops, 1,292 clock gates
 signal layers                          pass: 77,218 routed signal and clock nets on Metal1 to
                                        Metal5, 65 port nets on their own pads
-clock spread (``make clock-report      FAIL in all four modes: func and mbist registers 2.238 to
-clock-spread``)                        3.038 ns (mean 2.571), over 3.0 ns of insertion, with the
+clock spread (make clock-report and    FAIL in all four modes: func and mbist registers 2.238 to
+clock-spread)                          3.038 ns (mean 2.571), over 3.0 ns of insertion, with the
                                        latest SRAM pin at 2.652 ns, after the mean; shift and
                                        capture registers up to 3.437 ns (0.836 ns over the mean)
 hand-off views (``make handoff``)      pass
