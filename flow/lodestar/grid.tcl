@@ -3,9 +3,17 @@
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core ring and straps
+# The two rings are 10 um wide and run side by side along each whole side,
+# so on TopMetal2 (north and south) they keep the 5.0 um that TM2.bR asks
+# beside a line wider than 5.0 um over a run of more than 50 um. VSS is
+# the inner ring.
+set ring_width 10.0
+set ring_spacing 5.0
+set ring_offset 6.0
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core_grid -layers {TopMetal2 TopMetal1} -widths 10.0 -spacings 4.0 \
-  -core_offsets 6.0 -starts_with GROUND -connect_to_pads -connect_to_pad_layers TopMetal1
+add_pdn_ring -grid core_grid -layers {TopMetal2 TopMetal1} -widths $ring_width \
+  -spacings $ring_spacing -core_offsets $ring_offset -starts_with GROUND \
+  -connect_to_pads -connect_to_pad_layers TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 60.0 \
   -offset 20.0 -extend_to_core_ring
@@ -37,11 +45,16 @@ set tech [ord::get_db_tech]
 set top_metal1 [$tech findLayer TopMetal1]
 set top_metal2 [$tech findLayer TopMetal2]
 lassign [box_of [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+# A joint keeps 3.0 um from the other net's shapes on its layer. On
+# TopMetal2 a shape that runs beside the 10 um joint for more than 50 um
+# gets TM2.bR's 5.0 um instead.
 set joint_width [dbu 10.0]
 set joint_clearance [dbu 3.0]
+set wide_clearance [dbu 5.0]
+set wide_run [dbu 50.0]
 set pin_margin [dbu 7.5]
-set vdd_ring_inner [dbu 20.0]
-set vdd_ring_middle [dbu 25.0]
+set vdd_ring_inner [dbu [expr {$ring_offset + $ring_width + $ring_spacing}]]
+set vdd_ring_middle [dbu [expr {$ring_offset + 1.5 * $ring_width + $ring_spacing}]]
 set pin_reach [dbu 30.0]
 
 proc joint_via {name rows columns} {
@@ -71,11 +84,12 @@ set side_via [joint_via vdd_pad_joint 5 5]
 # no shape of the given nets on the joint's layer crosses between the ring
 # and the pad.
 proc joint_span {corridor along layer nets width} {
-  global block joint_clearance pin_margin
+  global block joint_clearance wide_clearance wide_run pin_margin
   lassign $corridor x0 y0 x1 y1
   set low [expr {$along eq "x" ? $x0 : $y0}]
   set high [expr {$along eq "x" ? $x1 : $y1}]
   set taken {}
+  set wide_rule [expr {[$layer getName] eq "TopMetal2"}]
   foreach net $nets {
     foreach swire [[$block findNet $net] getSWires] {
       foreach wire [$swire getWires] {
@@ -87,20 +101,23 @@ proc joint_span {corridor along layer nets width} {
         }
         if {$layer ni $layers || ![overlap [box_of $wire] $corridor]} continue
         lassign [box_of $wire] wx0 wy0 wx1 wy1
-        lappend taken [expr {$along eq "x" ? $wx0 : $wy0}] [expr {$along eq "x" ? $wx1 : $wy1}]
+        # the run beside the joint, which crosses the corridor
+        set run [expr {$along eq "x" ? min($wy1, $y1) - max($wy0, $y0) : min($wx1, $x1) - max($wx0, $x0)}]
+        set clearance [expr {$wide_rule && $run > $wide_run ? $wide_clearance : $joint_clearance}]
+        lappend taken [expr {$along eq "x" ? $wx0 : $wy0}] [expr {$along eq "x" ? $wx1 : $wy1}] $clearance
       }
     }
   }
   set best {}
   set start [expr {$low + $pin_margin}]
-  foreach {taken_low taken_high} [concat [lsort -integer -stride 2 $taken] \
-      [list [expr {$high - $pin_margin}] $high]] {
-    set free_high [expr {$taken_low - $joint_clearance}]
+  foreach {taken_low taken_high clearance} [concat [lsort -integer -stride 3 $taken] \
+      [list [expr {$high - $pin_margin}] $high $joint_clearance]] {
+    set free_high [expr {$taken_low - $clearance}]
     if {$free_high - $start >= $width &&
         ($best eq "" || $free_high - $start > [lindex $best 1] - [lindex $best 0])} {
       set best [list $start $free_high]
     }
-    set start [expr {max($start, $taken_high + $joint_clearance)}]
+    set start [expr {max($start, $taken_high + $clearance)}]
   }
   if {$best eq ""} { error "no room for a joint on [$layer getName] between the ring and the pad at $corridor" }
   # a 10 nm step keeps the strap and cut edges on the 5 nm grid
@@ -165,8 +182,8 @@ foreach inst [$block getInsts] {
 # passes under the south pad strap. At 20 um the two pads carry about as
 # much current as the VDD pads on the same sides, and the strap stays under
 # the 30 um at which TopMetal1 needs slits.
-set vss_ring_inner [dbu 6.0]
-set vss_ring_middle [dbu 11.0]
+set vss_ring_inner [dbu $ring_offset]
+set vss_ring_middle [dbu [expr {$ring_offset + 0.5 * $ring_width}]]
 set vss_joint_width [dbu 20.0]
 set vss_via [joint_via vss_pad_joint 5 10]
 set vss_joints [odb::dbSWire_create [$block findNet VSS] ROUTED]
