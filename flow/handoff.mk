@@ -61,13 +61,13 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 
 # Sign-off from a clean build folder. Every step runs; the summary line
 # counts them and the target fails on any miss.
-SIGNOFF_STEPS := rebuild signoff-run handoff scan-shift scan-shift-broken mbist-gate mbist-gate-icarus \
+SIGNOFF_STEPS := rebuild signoff-run wide-space handoff scan-shift scan-shift-broken mbist-gate mbist-gate-icarus \
   mbist-gate-broken current-density grid-report clock-report clock-spread utilization signal-layers correlation \
   x-check
 
 .PHONY: signoff rebuild signoff-run scan-shift current-density grid-report clock-report utilization \
   signal-layers correlation x-check check-cases signal-layers-cases grid-report-cases clock-spread \
-  clock-spread-cases
+  clock-spread-cases wide-space wide-space-cases
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
@@ -161,13 +161,19 @@ grid-report: scripts/grid_report.py scripts/current_density.py
 signal-layers: scripts/signal_layers.tcl
 	ODB=$(BUILD)/6_final.odb REPORT=$(BUILD)/reports/signal_layers.rpt $(OPENROAD) scripts/signal_layers.tcl
 
+# TopMetal2 space beside wide lines (TM2.bR), which neither sign-off's drc
+# nor the kit's deck reports
+wide-space: scripts/wide_space.py $(BUILD)/6_final.gds
+	mkdir -p $(BUILD)/reports
+	klayout -b -r scripts/wide_space.py -rd gds=$(BUILD)/6_final.gds -rd report=$(BUILD)/reports/wide_space.rpt
+
 # The flow's timing beside sign-off's on the routed database
 correlation: scripts/correlation.tcl $(ROUTED:.odb=.spef)
 	ODB=$(ROUTED) SPEF_BASE=$(basename $(ROUTED)) SIGNOFF=build/signoff/$(DESIGN) \
 	  REPORT=$(BUILD)/reports/correlation.rpt $(OPENROAD) scripts/correlation.tcl
 
 # The project's own checks on bad inputs
-check-cases: signal-layers-cases grid-report-cases clock-spread-cases
+check-cases: signal-layers-cases grid-report-cases clock-spread-cases wide-space-cases
 
 # A bad case counts only when the check exits with 1 and its report names
 # the planted fault, so a crash or an unreadable case does not pass.
@@ -199,6 +205,26 @@ grid-report-cases: scripts/grid_report.py scripts/current_density.py
 	$(GRID_CASE_RUN) --signoff $(GRID_CASE)/pass --out $(BUILD)/reports/grid_case_pass
 	$(GRID_CASE_RUN) --signoff $(GRID_CASE)/over --out $(BUILD)/reports/grid_case_over; \
 	  status=$$?; if [ $$status -ne 1 ]; then echo "grid case over: exit $$status, expected 1"; exit 1; fi
+
+# Each bad case must exit 1 and name its marker, each good case exit 0,
+# and the case without TopMetal2 exit 2
+WIDE_SPACE_RUNS := $(BUILD)/reports/wide_space_cases
+comma := ,
+wide_space_case = klayout -b -r scripts/wide_space.py -rd gds=$(WIDE_SPACE_RUNS)/$(1).gds \
+  -rd report=$(WIDE_SPACE_RUNS)/$(1).rpt > $(WIDE_SPACE_RUNS)/$(1).log 2>&1; \
+  status=$$?; cat $(WIDE_SPACE_RUNS)/$(1).log; \
+  test $$status -eq $(2) && grep -qF '$(3)' $(WIDE_SPACE_RUNS)/$(1).log
+
+wide-space-cases: scripts/wide_space.py tests/cases/wide_space/make_cases.py
+	rm -rf $(WIDE_SPACE_RUNS)
+	klayout -b -r tests/cases/wide_space/make_cases.py -rd out=$(WIDE_SPACE_RUNS)
+	$(call wide_space_case,wide_pair,1,TM2.bR space 4.000 um beside a wide line over 200.000 um at (100.00$(comma) 12.00))
+	$(call wide_space_case,one_wide,1,TM2.bR space 4.500 um beside a wide line over 60.000 um at (30.00$(comma) 12.25))
+	$(call wide_space_case,spaced,0,no marker)
+	$(call wide_space_case,narrow,0,no marker)
+	$(call wide_space_case,short_run,0,no marker)
+	$(call wide_space_case,inductor,0,no marker)
+	$(call wide_space_case,no_metal,2,no TopMetal2 shape outside IND)
 
 # Each bad case must exit 1 and name its miss; an unread report exits 2
 CLOCK_SPREAD_CASES := tests/cases/clock_spread
