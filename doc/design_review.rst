@@ -16,9 +16,10 @@ I-1 to I-8 were found by reading the flow and the whole sign-off run of the
 third route's second ECO against each other, and by the grid report. Rows
 I-12 to I-16 were found on the release 1.0 build and its sign-off run, and
 by the testbench work on mutation survivors, I-17 to I-20 on release
-1.1's figures and the release 1.2 candidate, and I-21 to I-25 by running
+1.1's figures and the release 1.2 candidate, I-21 to I-25 by running
 cases from the interface specification and the plan against the RTL and by
-reading the test views.
+reading the test views, and I-26 from a DRC report on release 1.5's GDS
+against the kit's recommended rules.
 
 The same review found these parts of the plan sound: the line frame
 arithmetic (9,720 = 64 x 151 + 56), the data-byte rule and its accumulator,
@@ -490,3 +491,17 @@ when that run passes, and the result is kept in its run record.
        10.0 ns against core_clk), the shift view holds it at 1 and the
        capture view leaves it free.
      - release_1_3: signoff slack and sdc in capture
+   * - I-26
+     - The north and south core rings, two 10 um TopMetal2 lines 4.0 um
+       apart over the whole side, broke TM2.bR (5.0 um beside a line wider
+       than 5.0 um over a run of more than 50 um). Neither sign-off's drc
+       nor the kit's deck reports the rule: the deck's check is shielded by
+       its own wide part and finds nothing.
+     - serious
+     - The rings are 5.0 um apart, the VDD pad joints follow the ring
+       settings and keep 5.0 um from a TopMetal2 shape of the other net
+       that runs beside them over 50 um, and ``make wide-space`` measures
+       the rule on the final GDS.
+     - wide_space: the grid stage of the old grid shows the two markers,
+       the new one none; ``make check-cases`` (fails on two 10 um lines
+       4.0 um apart)

@@ -788,7 +788,10 @@ Power grid
 ==========
 
 The core ring uses TopMetal1 on the east and west sides and TopMetal2 on the
-north and south, outside the core, and joins the eight core supply pads. Over
+north and south, outside the core, and joins the eight core supply pads. Its
+VSS and VDD lines are 10 um wide and 5.0 um apart, the space that the kit's
+rule TM2.bR asks beside a TopMetal2 line wider than 5.0 um over a run of
+more than 50 um. Over
 the core, TopMetal1 straps run vertically and TopMetal2 straps horizontally,
 in VDD and VSS pairs. The TopMetal1 straps stop at the keep-out edge and the
 TopMetal2 straps cross it. Metal5 straps run over each macro row to reach the
