@@ -503,5 +503,6 @@ when that run passes, and the result is kept in its run record.
        that runs beside them over 50 um, and ``make wide-space`` measures
        the rule on the final GDS.
      - wide_space: the grid stage of the old grid shows the two markers,
-       the new one none; ``make check-cases`` (fails on two 10 um lines
-       4.0 um apart)
+       the new one none; release_1_6: ``make wide-space`` passes on the
+       final GDS; ``make check-cases`` (fails on two 10 um lines 4.0 um
+       apart)

@@ -409,13 +409,26 @@ corners. Ideal clocks before the clock tree, propagated after it.
      - 0
      - 0 router violations; DRC (main and density rules) and LVS pass
      - 1,593,292
+   * - ``release_1_6``, make signoff from an empty folder with the core rings
+       5.0 um apart
+     - GDS and the whole sign-off run (SIGNOFF OPEN: the tool item and the
+       setup goal)
+     - +0.110 / 0
+     - +0.044
+     - 0
+     - 0 router violations after 7 passes; DRC (main and density rules),
+       LVS and the TopMetal2 wide-line space check pass
+     - 1,594,899
 
 From ``rc_correlation`` on, every figure is at sign-off's corner RC
 (capacitance times 1.12 at slow and 0.88 at fast); the rows above it are at
 the kit's nominal RC, which read setup about 0.46 ns better than sign-off.
 
 ``signoff.csv`` holds the figures of the last recorded whole sign-off run,
-written by ``signoff run --record`` (release 1.1).
+written by ``signoff run --record`` (release 1.6).
+``wide_space.rst`` records the kit's rule TM2.bR, which the core rings of
+release 1.5 and earlier broke and which neither sign-off's drc nor the
+kit's deck reports, and the project's check of it.
 ``gate_sdf.rst`` records the gate simulations with SDF.
 ``flow_checks.rst`` records the flow's own checks on bad inputs, and
 ``channel_count.rst`` the choice of 48 channels. The first, second and

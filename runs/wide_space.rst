@@ -78,8 +78,10 @@ grid stage of commit eac6720                             0       no marker; 33 p
                                                                  between 4 um straps
 =======================================================  ======  ==================================
 
-The first row finds the report's two markers at the same places. The run
-on release 1.6's final GDS is in its record.
+The first row finds the report's two markers at the same places. On
+release 1.6's final GDS (``release_1_6.rst``, commit eac6720) the check
+finds no marker, with the same counts as the second row, and the kit's
+``run_drc.py --table=topmetal2`` passes too (57 s).
 
 ``make check-cases`` writes seven layouts with
 ``tests/cases/wide_space/make_cases.py`` and runs the check on each:

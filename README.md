@@ -7,7 +7,7 @@ of the line frame, with the number of client bytes per container chosen from
 the fill of the channel's elastic store. The chip is one flat level in IHP
 SG13G2 with a 75-pad ring, eight SRAM macros and a core clock of 116.64 MHz.
 
-<img src="runs/release_1_5.png" width="320" alt="Routed design, release 1.5">
+<img src="runs/release_1_6.png" width="320" alt="Routed design, release 1.6">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -17,27 +17,34 @@ recorded in [runs/](runs/index.rst).
 
 ## Status
 
-**Release 1.5** is the layout of the mended RTL (design review rows I-11
+**Release 1.6** is the layout of the mended RTL (design review rows I-11
 and I-21 to I-24) and of the test views that time scan_en (I-25) on the
-frozen outline. It is release 1.4's placement, clock tree and detailed
-route with the ECO of commit 5166caa, which repairs in passes and times
-the nets it changes on a global route of them (`runs/release_1_5.rst`).
-Sign-off ends SIGNOFF OPEN, with no check failing outside
-`signoff/pending`. Setup holds in every mode and corner, +0.067 ns
-at slow in func and mbist, but misses the project's goal of +0.15 ns.
-Hold (+0.051 ns at fast), clocks, electrical, antennas, the IR drop,
-power, DRC, LVS, equivalence, gate simulation, the bench and mutants pass,
-and the die is the frozen 2,753 um. `signoff/pending` holds two rows: the
-routing check's tool item (below) and the setup goal, with the figures of
-its six attempts.
+frozen outline, with the core rings 5.0 um apart (I-26), rebuilt from an
+empty build folder by `make signoff` at commit eac6720
+(`runs/release_1_6.rst`). Sign-off ends SIGNOFF OPEN, with no check
+failing outside `signoff/pending`. Setup holds in every mode and corner,
++0.110 ns at slow in func and mbist, but misses the project's goal of
++0.15 ns. Hold (+0.044 ns at fast), clocks, electrical, antennas, the IR
+drop, power, DRC, LVS, equivalence, gate simulation, the bench and mutants
+pass, and the die is the frozen 2,753 um. `signoff/pending` holds two
+rows: the routing check's tool item (below) and the setup goal, with its
+figures.
 
-Release 1.5 was not rebuilt from an empty build folder. Its stages up to
-the detailed route are release 1.4's, whose inputs commit 5166caa leaves
-unchanged (the content stamps matched), and `make` ran the ECO rounds, the
-final database and the GDS from there. The kit's extra DRC rules are left
-out of the sign-off configuration, as a release of over 10,000 cells
-leaves them out: on release 1.4 they passed, but one of their decks took
-2 h 30 min alone.
+Releases 1.5 and earlier break the kit's recommended rule TM2.bR
+(`lodestar:drc:rule/TM2.bR`): their north and south core rings, two 10 um
+TopMetal2 lines, run 4.0 um apart over the whole side, against 5.0 um
+beside a line wider than 5.0 um over a run of more than 50 um. Release
+1.5's GDS has two markers, at (1376.88, 363.78) and (1376.88, 2391.84) um.
+Neither sign-off's drc nor the kit's deck reports the rule: the deck's
+check is shielded by its own wide part and finds nothing, even on two
+10 um lines 4.0 um apart. The project's `make wide-space`
+(`scripts/wide_space.py`, `runs/wide_space.rst`) measures it, finds the
+two markers on the old grid and none on release 1.6, and `make
+check-cases` shows it failing on such a pair of lines.
+
+The kit's extra DRC rules are left out of the sign-off configuration, as
+a release of over 10,000 cells leaves them out: on release 1.4 they
+passed, but one of their decks took 2 h 30 min alone.
 
 Release 1.1 (`runs/release_1_1.rst`, commit f74033b to rebuild) is the last
 layout with the frozen outline that passed every check but the tool item.
@@ -50,7 +57,7 @@ project's own check, `make signal-layers` (`scripts/signal_layers.tcl`),
 stands in for it: it passes when every signal and clock net's wires and
 vias lie on Metal1 to Metal5 and the only signal shapes above Metal5 are
 the pads' own pins, and `make check-cases` shows it failing on a wire on
-TopMetal1. Sign-off 1.6d was tried again on release 1.5 and still counts
+TopMetal1. Sign-off 1.6d was tried again on release 1.6 and still counts
 the bond pads (65 nets above Metal5, every one a bond pad).
 
 The channel count was set from the first synthesis, as the specification
@@ -75,17 +82,17 @@ Floorplan section records the same figures.
 
 ## Targets and results
 
-Release 1.5 (`runs/release_1_5.rst`, layout commit 5166caa, sign-off at
-commit e669f82), slow corner (1.08 V, 125 C) with 5% derates unless a row
-says otherwise. Rows that release 1.5 did not measure give an earlier
-release's figure and say so.
+Release 1.6 (`runs/release_1_6.rst`, layout and sign-off at commit
+eac6720), slow corner (1.08 V, 125 C) with 5% derates unless a row says
+otherwise. Rows that release 1.6 did not measure give an earlier release's
+figure and say so.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.573 ns | met: setup WNS +0.067 ns in func and mbist at slow (deframer write_address_6[0] to a channel_rows[10] gate copy's enable); +0.599 ns at typical, +0.751 ns at fast, +1.652 ns in shift and capture at slow; hold +0.051 ns at fast; 84 of 84 slack items pass | signoff slack |
-| Setup and hold goals | +0.15 ns and +0.03 ns | setup missed (+0.067 ns after six attempts; the best routed figure is +0.133 ns, after release 1.5's first ECO round; listed in `signoff/pending`), hold met | signoff goals, `runs/release_1_5.rst` |
+| Core clock | 8.573 ns | met: setup WNS +0.110 ns in func and mbist at slow (deframer write_address_6[2] to a channel_rows[1] gate copy's enable); +0.591 ns at typical, +0.747 ns at fast, +1.776 ns in shift and capture at slow; hold +0.044 ns at fast; 84 of 84 slack items pass | signoff slack |
+| Setup and hold goals | +0.15 ns and +0.03 ns | setup missed (+0.110 ns; the best routed figure is +0.133 ns, after release 1.5's first ECO round; listed in `signoff/pending`), hold met | signoff goals, `runs/release_1_6.rst` |
 | Setup uncertainty | 0.26 ns | applied in every mode; signoff sdc passes | signoff sdc |
-| Hold uncertainty | 50 ps | applied; hold passes in every mode and corner, worst +0.051 ns at fast | signoff slack |
+| Hold uncertainty | 50 ps | applied; hold passes in every mode and corner, worst +0.044 ns at fast | signoff slack |
 | Line, tributary and test port budgets | interface table | constrained from the clock pin, scan_en included in the test views; sdc passes | signoff sdc |
 | Clock-pin slew and port register skew | 150 ps at typical, signoff's clocks bar | all 32 clocks items pass | signoff clocks |
 | Clock spread, core_clk | within 0.5 ns of the mean at slow, insertion at most 3.0 ns, SRAM pins ahead of the mean | missed on release 1.4, whose clock tree release 1.5 keeps: func and mbist registers 2.238 to 3.038 ns (mean 2.571), over 3.0 ns of insertion, with the latest SRAM pin at 2.652 ns; shift and capture up to 3.437 ns (0.836 ns over the mean); not ended on release 1.5 at writing | `make clock-report clock-spread` |
@@ -95,19 +102,19 @@ release's figure and say so.
 | Mutants | 26 of 30, 14 of 20 | 26 of 30 and 16 of 20 | signoff mutants; `runs/mutant_survivors.rst` |
 | Scan | 8 chains | shift of the final netlist passes on every chain in Verilator; the run on a chain with one flop skipped, which must fail, had not ended at writing (it failed as it must on release 1.4) | `make scan-shift scan-shift-broken` |
 | Memory BIST on the netlist | every SRAM | on release 1.4: the bench's mbist run in Verilator with Liberty models, and status 001 through the TAP in Icarus with the kit's cell models; not ended on release 1.5 at writing | `make mbist-gate mbist-gate-icarus` |
-| Power at the workload | 81 mW | 79.00 mW at typical in func (sum of sign-off's instance power); glitch power left out | signoff power |
+| Power at the workload | 81 mW | 78.99 mW at typical in func (sum of sign-off's instance power); glitch power left out | signoff power |
 | Die area | 7,579,009 um2 | 7,579,009 um2, the frozen 2,753 um die | signoff goals |
-| Static IR drop per rail | 1.6% at workload power | 0.42% on VDD and 0.34% on VSS (5.07 mV and 4.06 mV) | signoff ir |
-| Current density | 70% of the DC limit | on release 1.4: worst Metal1 rail at 33.6% (VSS) and 32.7% (VDD) at 1.25 times the workload current, no segment or via over; not ended on release 1.5 at writing | `make current-density grid-report` |
+| Static IR drop per rail | 1.6% at workload power | 0.41% on VDD and 0.34% on VSS (4.87 mV and 4.11 mV) | signoff ir |
+| Current density | 70% of the DC limit | worst Metal1 rail at 33.6% (VSS) and 31.0% (VDD) at 1.25 times the workload current, no segment or via over | `make current-density grid-report` |
 | Flow and sign-off timing | within 30 ps | on release 1.4: 40 of 40 endpoints equal (20 worst setup at slow, 20 worst hold at fast; largest difference 0.000 ns); not ended on release 1.5 at writing | `make correlation` |
-| DRC and LVS | clean | DRC passes on the kit's main and density rules, LVS passes (27 items); the extra rules, left out of the configuration, passed on release 1.4 | signoff drc, lvs |
+| DRC and LVS | clean | DRC passes on the kit's main and density rules, LVS passes (27 items); the extra rules, left out of the configuration, passed on release 1.4; TopMetal2 space beside wide lines (TM2.bR, not reported by sign-off or the kit's deck): no marker | signoff drc, lvs; `make wide-space` |
 | Antennas | ratio 200 | no net over the ratio | signoff antenna |
-| Router violations | 0 | 0 after 7 passes of detailed route (release 1.4's), 0 after each ECO round's route and antenna rounds | `runs/release_1_5.rst` |
-| Placed cells | 32,000 (estimate) | 70,683 at placement, 76,740 at the end (19,267 buffers, 2,901 of them in clock trees), 1,593,292 um2; utilization 62.96% | signoff placement, `scripts/utilization.tcl` |
-| Rebuild time | `make signoff` within 5.5 h | not measured: release 1.5 went on from release 1.4's detailed route; by the sum of its stages a rebuild to GDS takes about 4 h 57 min at 8 threads and the sign-off run 54 min at 12 | `runs/release_1_5.rst` |
+| Router violations | 0 | 0 after 7 passes of detailed route, 0 after each ECO round's route and antenna rounds | `runs/release_1_6.rst` |
+| Placed cells | 32,000 (estimate) | 76,833 at the end (19,360 buffers, 2,902 of them in clock trees), 1,594,899 um2; utilization 63.01% | signoff placement, `scripts/utilization.tcl` |
+| Rebuild time | `make signoff` within 5.5 h | from an empty folder: GDS after 3 h 31 min at 8 threads, the end of the sign-off run after 4 h 6 min (at 12), the hand-off views after 4 h 15 min; the project's scripts after them had not all ended at writing, so the whole `make signoff` is not measured | `runs/release_1_6.rst` |
 
 The SDF simulations of the netlist (`make gate-sdf-slow gate-sdf-fast`)
-ran on release 1.4 (`runs/gate_sdf.rst`), not on release 1.5. Scan shift
+ran on release 1.4 (`runs/gate_sdf.rst`), not on releases 1.5 or 1.6. Scan shift
 passes with the slow and the fast SDF, and so do the BIST runs through the
 TAP.
 
@@ -118,8 +125,8 @@ TAP.
 | DROPPED_BYTES leaves out bytes that trib_rx drops at a full input FIFO | the counter counts the bytes popped while the state memories initialize, and trib_rx holds back its push while the FIFO is full, so a byte that arrives then is lost without a count | a tributary bus that runs faster than the core drains it loses bytes that no register counts; the store alarms still show the channel's trouble |
 | The deframer loses a fourth client frame start within one store window | it holds three pending starts per channel, and a fourth replaces the third | that frame start is not marked on the tributary bus, and the channel realigns at the next valid phase; only phases off the count bring a fourth start into a 64-byte store |
 | The TAP has no boundary-scan register | the plan gives the TAP IDCODE and the BIST and scan controls only | board interconnect cannot be tested through JTAG (no EXTEST or SAMPLE) |
-| The setup margin at slow is +0.067 ns in release 1.5, against a goal of +0.15 ns | the global route still reads some nets that the ECO changes lighter than their extraction, and the ECO's second round lost 0.066 ns against its first; gated clock branches reach their registers 0.16 ns after free ones at the median (`runs/release_1_5.rst`) | at 1.08 V and 125 C the deframer's worst path has 67 ps to spare at 116.64 MHz; at typical the margin is +0.599 ns |
-| The twelve testbench runs take 95 to 235 s together, with the load of the machine | the workload runs sweep every channel over whole line frames | above the 40 s that sign-off advises for repeated runs, so gate simulation and mutation testing are slow |
+| The setup margin at slow is +0.110 ns in release 1.6, against a goal of +0.15 ns | the global route still reads the nets that the ECO changes lighter than their extraction (the last pass read +0.188 ns, the extraction +0.110 ns); gated clock branches reach their registers 0.16 ns after free ones at the median in release 1.5 (`runs/release_1_5.rst`, `runs/release_1_6.rst`) | at 1.08 V and 125 C the deframer's worst path has 110 ps to spare at 116.64 MHz; at typical the margin is +0.591 ns |
+| The twelve testbench runs take 95 to 235 s together, with the load of the machine (155 s in the release 1.6 sign-off run) | the workload runs sweep every channel over whole line frames | above the 40 s that sign-off advises for repeated runs, so gate simulation and mutation testing are slow |
 | The 2P SRAMs' B_MEN comes through the read/write collision compare | the enable is gated combinationally, about 1.8 ns of logic | it stays one of the longer SRAM input paths; the new SRAM pin buffers give it a driver at the pin |
 | The bench's mbist run fails in Verilator with the kit's cell models | Verilator turns the kit flop primitive's clock rows into blocking assignments, so the SRAM models sample the flops after the edge | the netlist BIST runs in Icarus with the kit's models and in Verilator with Liberty models instead |
 | Four mutants survive the full draw and four the control draw | in the full draw deframer first_address bit 6 on start_drop, line_tx_fifo storage, pacer_event_held and the core reset synchronizer's second stage, in the control draw framer_monitor commit, the deframer start queue's third_kept hold term (mutant 101), state_init init_address after MBIST and the justification state memory's enable during initialization (mutant 110). None of them changes what the specifications let a user see (argued from the RTL in the run record Mutant survivors), so no test can catch them. Formal proofs cover the deframer half of the first and mutant 101 (run records Mutant proofs and Mutant survivors) | none at the pins, except that the state_init mutant shortens the pass after MBIST by 2 core cycles |
@@ -142,17 +149,19 @@ kit under `$PDK_ROOT`.
 | `make eco` | two rounds, each on the routed database against its extraction at each corner's RC: slew, capacitance, setup and hold repair in func in up to five passes, each pass timed on a global route of its changes, then hold repair in the test modes, the route of the changes and antenna rounds; `make gds` takes the second round's database |
 | `make gds` | the final database and the GDS with seal ring and fill |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode and the pad order in `build/lodestar/handoff/` |
-| `make signoff` | a clean rebuild to GDS, the whole `signoff run --record` (commit `runs/signoff.csv` after it), the hand-off views and the project's own scripts (scan shift, BIST on the netlist, current density, grid report, clock spread, utilization, signal layers, flow and sign-off timing side by side, four-state check) |
-| `make check-cases` | the project's own checks on bad inputs (signal layers, grid report, clock spread); part of `make ci` |
+| `make signoff` | a clean rebuild to GDS, the whole `signoff run --record` (commit `runs/signoff.csv` after it), the TopMetal2 wide-line space check, the hand-off views and the project's own scripts (scan shift, BIST on the netlist, current density, grid report, clock spread, utilization, signal layers, flow and sign-off timing side by side, four-state check) |
+| `make check-cases` | the project's own checks on bad inputs (signal layers, grid report, clock spread, TopMetal2 space beside wide lines); part of `make ci` |
+| `make wide-space` | fails on any TopMetal2 space under 5.0 um beside a line wider than 5.0 um over a run of more than 50 um (the kit's rule TM2.bR, which neither sign-off's drc nor the kit's deck reports) in the final GDS (`scripts/wide_space.py`, `runs/wide_space.rst`) |
 | `make clock-spread` | fails unless the core_clk registers lie within 0.5 ns of their mean and 3.0 ns of insertion at slow in every mode, with every SRAM clock pin ahead of that mean (reads the reports of `make clock-report`) |
 | `make grid-report` | IR drop, current density and pad currents of the last sign-off run, with drop maps, into `build/lodestar/reports/grid/` |
 
 Each flow stage saves a database in `build/lodestar/` and is redone only when
 the content of one of its inputs changes.
 
-The twelve testbench runs took 234 s together in the release 1.5 sign-off
-run, on a loaded machine (63 s in release 1.1's), above the 40 s that
-sign-off recommends for repeated runs in gate simulation and mutation
-testing. In the release 1.5 sign-off run the mutation test caught 26 of
+The twelve testbench runs took 155 s together in the release 1.6 sign-off
+run (234 s in release 1.5's on a loaded machine, 63 s in release 1.1's),
+above the 40 s that sign-off recommends for repeated runs in gate
+simulation and mutation testing. In the release 1.6 sign-off run the
+mutation test caught 26 of
 the 30 mutants drawn over all modules (the bar is 26) and 16 of the 20
 drawn in control logic (the bar is 14).
