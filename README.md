@@ -33,8 +33,10 @@ figures.
 Releases 1.5 and earlier break the kit's recommended rule TM2.bR
 (`lodestar:drc:rule/TM2.bR`): their north and south core rings, two 10 um
 TopMetal2 lines, run 4.0 um apart over the whole side, against 5.0 um
-beside a line wider than 5.0 um over a run of more than 50 um. Release
-1.5's GDS has two markers, at (1376.88, 363.78) and (1376.88, 2391.84) um.
+beside a line wider than 5.0 um over a run of more than 50 um (the grid
+script drew them so from its first version; of those releases only 1.5's
+GDS was measured). Release 1.5's GDS has two markers, at
+(1376.88, 363.78) and (1376.88, 2391.84) um.
 Neither sign-off's drc nor the kit's deck reports the rule: the deck's
 check is shielded by its own wide part and finds nothing, even on two
 10 um lines 4.0 um apart. The project's `make wide-space`
@@ -95,18 +97,18 @@ figure and say so.
 | Hold uncertainty | 50 ps | applied; hold passes in every mode and corner, worst +0.044 ns at fast | signoff slack |
 | Line, tributary and test port budgets | interface table | constrained from the clock pin, scan_en included in the test views; sdc passes | signoff sdc |
 | Clock-pin slew and port register skew | 150 ps at typical, signoff's clocks bar | all 32 clocks items pass | signoff clocks |
-| Clock spread, core_clk | within 0.5 ns of the mean at slow, insertion at most 3.0 ns, SRAM pins ahead of the mean | missed on release 1.4, whose clock tree release 1.5 keeps: func and mbist registers 2.238 to 3.038 ns (mean 2.571), over 3.0 ns of insertion, with the latest SRAM pin at 2.652 ns; shift and capture up to 3.437 ns (0.836 ns over the mean); not ended on release 1.5 at writing | `make clock-report clock-spread` |
+| Clock spread, core_clk | within 0.5 ns of the mean at slow, insertion at most 3.0 ns, SRAM pins ahead of the mean | missed on release 1.4: func and mbist registers 2.238 to 3.038 ns (mean 2.571), over 3.0 ns of insertion, with the latest SRAM pin at 2.652 ns; shift and capture up to 3.437 ns (0.836 ns over the mean); not ended on release 1.6 at writing | `make clock-report clock-spread` |
 | Fanout, slew and capacitance | Liberty's limits | all 37 electrical items pass | signoff electrical |
 | Full rate, both directions | 100% | 100; the twelve runs also pass in gate simulation of the final netlist | signoff bench and gatesim |
 | Line and branch coverage | 90% | 99.2% of lines, 98.2% of branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30 and 16 of 20 | signoff mutants; `runs/mutant_survivors.rst` |
-| Scan | 8 chains | shift of the final netlist passes on every chain in Verilator; the run on a chain with one flop skipped, which must fail, had not ended at writing (it failed as it must on release 1.4) | `make scan-shift scan-shift-broken` |
-| Memory BIST on the netlist | every SRAM | on release 1.4: the bench's mbist run in Verilator with Liberty models, and status 001 through the TAP in Icarus with the kit's cell models; not ended on release 1.5 at writing | `make mbist-gate mbist-gate-icarus` |
+| Scan | 8 chains | shift of the final netlist passes on every chain in Verilator; the run on a chain with one flop skipped, which must fail, had not ended on release 1.6 at writing (it failed as it must on release 1.4) | `make scan-shift scan-shift-broken` |
+| Memory BIST on the netlist | every SRAM | on release 1.4: the bench's mbist run in Verilator with Liberty models, and status 001 through the TAP in Icarus with the kit's cell models; not ended on release 1.6 at writing | `make mbist-gate mbist-gate-icarus` |
 | Power at the workload | 81 mW | 78.99 mW at typical in func (sum of sign-off's instance power); glitch power left out | signoff power |
 | Die area | 7,579,009 um2 | 7,579,009 um2, the frozen 2,753 um die | signoff goals |
 | Static IR drop per rail | 1.6% at workload power | 0.41% on VDD and 0.34% on VSS (4.87 mV and 4.11 mV) | signoff ir |
 | Current density | 70% of the DC limit | worst Metal1 rail at 33.6% (VSS) and 31.0% (VDD) at 1.25 times the workload current, no segment or via over | `make current-density grid-report` |
-| Flow and sign-off timing | within 30 ps | on release 1.4: 40 of 40 endpoints equal (20 worst setup at slow, 20 worst hold at fast; largest difference 0.000 ns); not ended on release 1.5 at writing | `make correlation` |
+| Flow and sign-off timing | within 30 ps | on release 1.4: 40 of 40 endpoints equal (20 worst setup at slow, 20 worst hold at fast; largest difference 0.000 ns); not ended on release 1.6 at writing | `make correlation` |
 | DRC and LVS | clean | DRC passes on the kit's main and density rules, LVS passes (27 items); the extra rules, left out of the configuration, passed on release 1.4; TopMetal2 space beside wide lines (TM2.bR, not reported by sign-off or the kit's deck): no marker | signoff drc, lvs; `make wide-space` |
 | Antennas | ratio 200 | no net over the ratio | signoff antenna |
 | Router violations | 0 | 0 after 7 passes of detailed route, 0 after each ECO round's route and antenna rounds | `runs/release_1_6.rst` |
