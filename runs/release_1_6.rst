@@ -53,10 +53,10 @@ final database and GDS       8 min 48 s
 
 The rebuild took 3 h 31 min to GDS (10:28:13 to 13:59:03) with CI at 4
 threads beside it until 11:30, and 4 h 6 min to the end of the sign-off
-run. The hand-off views took 9 min more (to 14:43:04). The project's
-scripts that ``make signoff`` runs after them had not all ended when this
-record was committed (below), so the time of the whole ``make signoff`` is
-not known.
+run. The whole ``make signoff``, with the hand-off views and the project's
+scripts after the sign-off run, ended at 15:08:21, after 4 h 40 min
+(target 5.5 h), with 15 of its 16 steps passed and clock-spread failed
+(below).
 
 From the clock tree on the figures differ from release 1.4's stages
 (+0.143 ns after the tree's repair there, -1.884 ns after the detailed
@@ -168,30 +168,41 @@ pacer's odd_capture[28] to the egress odd BIST engine's dout_captured[4].
 Project checks
 --------------
 
-``make signoff`` runs these after the sign-off run and the hand-off views,
-one after another; current density, grid report, clock report and spread,
-flow and sign-off timing and the four-state check also ran in a copy of the
-build folder beside them. Those marked as not ended were still running
-when this record was committed.
+``make signoff`` ran these after the sign-off run, one after another;
+``make wide-space`` ran by hand (above). Current density also ran in a
+copy of the build folder beside them, with the same result; the rest of
+that copy's run was stopped once ``make signoff`` had ended.
 
 =====================================  ==========================================================
 Check                                  Result
 =====================================  ==========================================================
 TopMetal2 space (``make wide-space``)  pass, no marker (above)
+hand-off views (``make handoff``)      pass
+scan shift                             pass on all 8 chains (1,780 or 1,781 flops each, 0
+                                       mismatches)
+scan shift on a broken chain           fails as it must: chain 0 one cycle short
+BIST on the netlist                    pass in Verilator with Liberty models; status 001 through
+                                       the TAP in Icarus with the kit's models after 91.4 us; the
+                                       broken copy fails as it must (status 00b)
+current density                        pass: worst Metal1 rail at 33.6% (VSS) and 31.0% (VDD) of
+                                       the DC limit at 1.25 times the workload current, against
+                                       70%; no segment or via over
+grid report                            pass: drop at 1.25 times the workload 0.507% on VDD and
+                                       0.428% on VSS
+clock spread                           fails, as on release 1.4: func and mbist registers 2.204
+                                       to 2.948 ns (mean 2.547) with the latest SRAM pin at
+                                       2.553 ns, not before the mean; shift and capture
+                                       registers up to 3.584 ns, 1.004 ns over the mean and over
+                                       3.0 ns of insertion
 utilization (``scripts/utilization``)  76,833 standard cells (1,594,899 um2), 790 antenna cells,
                                        utilization 63.01%, 19,360 buffers of which 2,902 in clock
                                        trees, 14,245 flip-flops, 1,292 clock gates
 signal layers                          pass: 77,349 routed signal and clock nets on Metal1 to
                                        Metal5, 65 port nets on their own pads
-hand-off views (``make handoff``)      pass
-scan shift                             ``make scan-shift`` passes on every chain
-current density                        pass: worst Metal1 rail at 33.6% (VSS) and 31.0% (VDD) of
-                                       the DC limit at 1.25 times the workload current, against
-                                       70%; no segment or via over
-scan shift on a broken chain, BIST on  not ended at writing
-the netlist, clock report and spread,
-grid report, flow and sign-off timing
-side by side, four-state check
+flow and sign-off timing side by side  40 of 40 endpoints equal (20 worst setup at slow, 20
+                                       worst hold at fast; largest difference 0.000 ns)
+four-state check                       pass: no unknown control or data value and no nonzero
+                                       output in reset
 =====================================  ==========================================================
 
 Not checked or not met
@@ -199,6 +210,8 @@ Not checked or not met
 
 * The setup goal: +0.110 ns against 0.15 ns at slow (above, and the
   pending row).
+* The clock spread (above): the tree is built as in release 1.4, whose
+  spread also failed.
 * The kit's extra DRC rules were not run on release 1.6. They passed on
   release 1.4's database (``release_1_4.rst``).
 * The kit's other recommended rules (Pad.aR to Pad.gR, MIM.gR and the

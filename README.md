@@ -97,23 +97,23 @@ figure and say so.
 | Hold uncertainty | 50 ps | applied; hold passes in every mode and corner, worst +0.044 ns at fast | signoff slack |
 | Line, tributary and test port budgets | interface table | constrained from the clock pin, scan_en included in the test views; sdc passes | signoff sdc |
 | Clock-pin slew and port register skew | 150 ps at typical, signoff's clocks bar | all 32 clocks items pass | signoff clocks |
-| Clock spread, core_clk | within 0.5 ns of the mean at slow, insertion at most 3.0 ns, SRAM pins ahead of the mean | missed on release 1.4: func and mbist registers 2.238 to 3.038 ns (mean 2.571), over 3.0 ns of insertion, with the latest SRAM pin at 2.652 ns; shift and capture up to 3.437 ns (0.836 ns over the mean); not ended on release 1.6 at writing | `make clock-report clock-spread` |
+| Clock spread, core_clk | within 0.5 ns of the mean at slow, insertion at most 3.0 ns, SRAM pins ahead of the mean | missed: func and mbist registers 2.204 to 2.948 ns (mean 2.547) with the latest SRAM pin at 2.553 ns, not before the mean; shift and capture registers up to 3.584 ns, 1.004 ns over the mean and over 3.0 ns of insertion (release 1.4 missed it too) | `make clock-report clock-spread` |
 | Fanout, slew and capacitance | Liberty's limits | all 37 electrical items pass | signoff electrical |
 | Full rate, both directions | 100% | 100; the twelve runs also pass in gate simulation of the final netlist | signoff bench and gatesim |
 | Line and branch coverage | 90% | 99.2% of lines, 98.2% of branches | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30 and 16 of 20 | signoff mutants; `runs/mutant_survivors.rst` |
-| Scan | 8 chains | shift of the final netlist passes on every chain in Verilator; the run on a chain with one flop skipped, which must fail, had not ended on release 1.6 at writing (it failed as it must on release 1.4) | `make scan-shift scan-shift-broken` |
-| Memory BIST on the netlist | every SRAM | on release 1.4: the bench's mbist run in Verilator with Liberty models, and status 001 through the TAP in Icarus with the kit's cell models; not ended on release 1.6 at writing | `make mbist-gate mbist-gate-icarus` |
+| Scan | 8 chains | shift of the final netlist passes on every chain in Verilator; the run on a chain with one flop skipped fails as it must | `make scan-shift scan-shift-broken` |
+| Memory BIST on the netlist | every SRAM | the bench's mbist run passes in Verilator with Liberty models, and status 001 through the TAP in Icarus with the kit's cell models; the broken copy fails as it must | `make mbist-gate mbist-gate-icarus mbist-gate-broken` |
 | Power at the workload | 81 mW | 78.99 mW at typical in func (sum of sign-off's instance power); glitch power left out | signoff power |
 | Die area | 7,579,009 um2 | 7,579,009 um2, the frozen 2,753 um die | signoff goals |
 | Static IR drop per rail | 1.6% at workload power | 0.41% on VDD and 0.34% on VSS (4.87 mV and 4.11 mV) | signoff ir |
 | Current density | 70% of the DC limit | worst Metal1 rail at 33.6% (VSS) and 31.0% (VDD) at 1.25 times the workload current, no segment or via over | `make current-density grid-report` |
-| Flow and sign-off timing | within 30 ps | on release 1.4: 40 of 40 endpoints equal (20 worst setup at slow, 20 worst hold at fast; largest difference 0.000 ns); not ended on release 1.6 at writing | `make correlation` |
+| Flow and sign-off timing | within 30 ps | 40 of 40 endpoints equal (20 worst setup at slow, 20 worst hold at fast; largest difference 0.000 ns) | `make correlation` |
 | DRC and LVS | clean | DRC passes on the kit's main and density rules, LVS passes (27 items); the extra rules, left out of the configuration, passed on release 1.4; TopMetal2 space beside wide lines (TM2.bR, not reported by sign-off or the kit's deck): no marker | signoff drc, lvs; `make wide-space` |
 | Antennas | ratio 200 | no net over the ratio | signoff antenna |
 | Router violations | 0 | 0 after 7 passes of detailed route, 0 after each ECO round's route and antenna rounds | `runs/release_1_6.rst` |
 | Placed cells | 32,000 (estimate) | 76,833 at the end (19,360 buffers, 2,902 of them in clock trees), 1,594,899 um2; utilization 63.01% | signoff placement, `scripts/utilization.tcl` |
-| Rebuild time | `make signoff` within 5.5 h | from an empty folder: GDS after 3 h 31 min at 8 threads, the end of the sign-off run after 4 h 6 min (at 12), the hand-off views after 4 h 15 min; the project's scripts after them had not all ended at writing, so the whole `make signoff` is not measured | `runs/release_1_6.rst` |
+| Rebuild time | `make signoff` within 5.5 h | met: 4 h 40 min from an empty folder (GDS after 3 h 31 min at 8 threads, the end of the sign-off run after 4 h 6 min at 12), 15 of its 16 steps passed, clock-spread failed (above) | `runs/release_1_6.rst` |
 
 The SDF simulations of the netlist (`make gate-sdf-slow gate-sdf-fast`)
 ran on release 1.4 (`runs/gate_sdf.rst`), not on releases 1.5 or 1.6. Scan shift
