@@ -5,7 +5,8 @@ The kit's recommended rule TM2.bR asks for 5.0 um of TopMetal2 space beside
 a line wider than 5.0 um where the parallel run is more than 50.0 um (not
 inside IND regions). A DRC report on release 1.5's GDS gave two markers of
 it, by the name ``lodestar:drc:rule/TM2.bR``, at (1376.88, 363.78) and
-(1376.88, 2391.84) um. Sign-off's drc passed on the same GDS.
+(1376.88, 2391.84) um. Sign-off's drc passed on the same GDS. That GDS
+was not kept, so the runs below are on the grid stage of its commit.
 
 Cause
 -----

@@ -34,15 +34,16 @@ Releases 1.5 and earlier break the kit's recommended rule TM2.bR
 (`lodestar:drc:rule/TM2.bR`): their north and south core rings, two 10 um
 TopMetal2 lines, run 4.0 um apart over the whole side, against 5.0 um
 beside a line wider than 5.0 um over a run of more than 50 um (the grid
-script drew them so from its first version; of those releases only 1.5's
-GDS was measured). Release 1.5's GDS has two markers, at
-(1376.88, 363.78) and (1376.88, 2391.84) um.
-Neither sign-off's drc nor the kit's deck reports the rule: the deck's
+script drew them so from its first version). A DRC report on release
+1.5's GDS names two markers, at (1376.88, 363.78) and (1376.88, 2391.84)
+um. Neither sign-off's drc nor the kit's deck reports the rule: the deck's
 check is shielded by its own wide part and finds nothing, even on two
 10 um lines 4.0 um apart. The project's `make wide-space`
 (`scripts/wide_space.py`, `runs/wide_space.rst`) measures it, finds the
-two markers on the old grid and none on release 1.6, and `make
-check-cases` shows it failing on such a pair of lines.
+same two markers on the grid stage of release 1.5's commit and none on
+release 1.6, and `make check-cases` shows it failing on such a pair of
+lines. Release 1.5's own GDS was not measured by it, since
+that build was not kept.
 
 The kit's extra DRC rules are left out of the sign-off configuration, as
 a release of over 10,000 cells leaves them out: on release 1.4 they
