@@ -19,7 +19,8 @@ and misses the project's goal of +0.15 ns. Hold is +0.044 ns at fast.
 The project's TopMetal2 check (``make wide-space``, commit 1c4f9a0, run by
 hand on this GDS since the clone's ``make signoff`` predates it) finds no
 marker: 382 merged TopMetal2 polygons, 262 wide parts, and 33 pairs under
-5.0 um with a projection over 50 um, all between 4 um straps. The kit's
+5.0 um with a projection over 50 um, the 33 VDD and VSS pairs of 4 um
+TopMetal2 straps 4 um apart. The kit's
 ``run_drc.py --table=topmetal2`` with its recommended rules also passes on
 this GDS (57 s), as it did on the layout with the old rings.
 

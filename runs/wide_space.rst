@@ -75,8 +75,9 @@ grid stage of commit eea4aeb                             1       2 markers: spac
                                                                  (1376.88, 363.78) and
                                                                  (1376.88, 2391.84)
 grid stage of commit eac6720                             0       no marker; 33 pairs under 5.0 um
-                                                                 with a projection over 50 um, all
-                                                                 between 4 um straps
+                                                                 with a projection over 50 um: the
+                                                                 33 VDD and VSS pairs of 4 um
+                                                                 straps, 4 um apart
 =======================================================  ======  ==================================
 
 The first row finds the report's two markers at the same places. On
